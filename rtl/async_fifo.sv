@@ -138,8 +138,10 @@ module async_fifo (
   // Link side: read pointer and core state
   // ==========================================================================
 
-  logic [3:0] read_binary;
-  logic [3:0] write_gray_at_read;
+  logic [3:0]       read_binary;
+  logic [3:0]       write_gray_at_read;
+  logic [3:0]       write_binary_at_read;
+  logic [DEPTH-1:0] read_select;
   logic       link_running;
   logic       emptying;
 
@@ -178,14 +180,22 @@ module async_fifo (
   assign read_valid  = !emptying && (read_gray != write_gray_at_read);
   assign read_binary = gray_to_binary(read_gray);
 
-  // empty by moving to the write pointer, else pop
+  assign write_binary_at_read = gray_to_binary(write_gray_at_read);
+
+  // Empty by moving to the write pointer, else pop. The one-hot select
+  // follows the pointer's low bits, so the read mux takes its select straight
+  // from registers: decoding the Gray pointer ahead of the mux missed the
+  // link_clk period by 0.2 ns at the slow corner in the first routed layout.
   always_ff @(posedge read_clock or negedge pointer_reset_n) begin
     if (!pointer_reset_n) begin
-      read_gray <= '0;
+      read_gray   <= '0;
+      read_select <= DEPTH'(1);
     end else if (emptying) begin
-      read_gray <= write_gray_at_read;
+      read_gray   <= write_gray_at_read;
+      read_select <= DEPTH'(1) << write_binary_at_read[2:0];
     end else if (read_valid && read_ready) begin
-      read_gray <= binary_to_gray(read_binary + 4'd1);
+      read_gray   <= binary_to_gray(read_binary + 4'd1);
+      read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
     end
   end
 
@@ -193,6 +203,11 @@ module async_fifo (
   // register between. An entry is selected only after its write pointer has
   // passed both link_clk synchronizer stages, so it has been stable for over
   // a link_clk period. The SDC bounds these paths by set_max_delay instead.
-  assign read_data = entries[read_binary[2:0]];
+  always_comb begin
+    read_data = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      read_data = read_data | (entries[entry] & {129{read_select[entry]}});
+    end
+  end
 
 endmodule
