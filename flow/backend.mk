@@ -16,9 +16,9 @@ export SKIP_REPORT_METRICS = 1
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# Liberty's fanout limit of 8 binds the tree's leaves, and the root needs
-# buffers at a set distance to keep within it too. At 100 um the core tree
-# took 4.49 ns at the slow corner, and 4.02 ns at 250 um.
+# The core tree is the project's own (clock_tree.tcl, from the pre-tree
+# hook). The tree builder makes the link tree alone, and Liberty's fanout
+# limit of 8 binds its leaves; the root needs buffers at a set distance too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 250
 
@@ -28,8 +28,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/clock.tcl
 
-# Repair margins, both corners
-export SETUP_SLACK_MARGIN = 0.05
+# Repair margins, both corners. The flow loads both corners in one session,
+# and its setup slack then reads 0.3 to 0.4 ns better than a session with
+# the slow corner alone, as sign-off times it (a lane's power_3 to
+# write_data after the tree: +0.115 against -0.272 ns, in clock
+# reconvergence credit and cell delays). The setup margin covers that.
+export SETUP_SLACK_MARGIN = 0.4
 export HOLD_SLACK_MARGIN  = 0.06
 
 # ------------------------------------------------------------------------------

@@ -30,6 +30,21 @@ if { ![info exists ::clock_roots_placed] } {
   $core_mux setPlacementStatus FIRM
   $link_mux setPlacementStatus FIRM
 
+  # Clock nets route on Metal4 and Metal5 (route.tcl), so their estimate
+  # takes Metal4's resistance, a quarter of the platform's clock estimate.
+  set_wire_rc -clock -layer Metal4
+
+  # Core tree of the project's own; the tree builder makes the link tree alone
+  source $::env(FLOW_DIR)/clock_tree.tcl
+  clock_tree::build_core u_core_test_mux.u_cell
+
+  set link_net [[$link_mux findITerm X] getNet]
+  set ::env(CTS_ARGS) [list \
+    -clk_nets                   [$link_net getName] \
+    -sink_clustering_enable \
+    -sink_clustering_size       $::env(CTS_CLUSTER_SIZE) \
+    -distance_between_buffers   $::env(CTS_BUF_DISTANCE)]
+
   set ::clock_roots_placed 1
 
 } else {

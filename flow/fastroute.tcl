@@ -2,7 +2,7 @@
 # fastroute.tcl    Global routing layers and capacity
 # ==============================================================================
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 
 # Capacity held back per layer. Metal2 and Metal3 carry the cells' pin access,
 # so leaving them less global traffic shortens detailed routing.

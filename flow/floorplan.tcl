@@ -49,11 +49,13 @@ place_on_grid [find_macro $::floorplan(bank_master) *bank_3*] $east_column_x $so
 # State RAMs
 # ------------------------------------------------------------------------------
 
-# Flush with the west edge. Each lane's two RAMs face each other across its
-# state loop, lane 0 from the north edge down and lane 1 from the south edge
-# up. The lane gap holds the lane's two state updates, about 0.17 mm2 with
-# scan, at about half density over the RAM's width and the vertical channel.
-# The band left between the lanes faces the bank channel.
+# Flush with the west edge. Each lane's pol X RAM lies at the core's edge
+# with its pins toward the lane gap, which holds the pol X state update. The
+# pol Y RAM lies inward with its pins toward the band between the lanes,
+# where the pol Y state update sits beside the input stage and requantizers
+# that it shares nets with. With pol Y facing the lane gap as first planned,
+# the placer split its logic around the RAM, and the routes between the two
+# parts went round the RAM (see the runs' record of the first routed layout).
 set lane_0_y_row [expr { $core_y1 - 2 * $ram_height - $::floorplan(lane_gap) }]
 set lane_1_y_row [expr { $core_y0 + $ram_height + $::floorplan(lane_gap) }]
 
@@ -62,9 +64,9 @@ if { $lane_1_y_row + $ram_height + 2 * $::floorplan(halo) >= $lane_0_y_row } {
 }
 
 place_on_grid [find_macro $::floorplan(state_ram_master) *lane_0*ram_x*] $core_x0 [expr { $core_y1 - $ram_height }] R0
-place_on_grid [find_macro $::floorplan(state_ram_master) *lane_0*ram_y*] $core_x0 $lane_0_y_row MX
+place_on_grid [find_macro $::floorplan(state_ram_master) *lane_0*ram_y*] $core_x0 $lane_0_y_row R0
 place_on_grid [find_macro $::floorplan(state_ram_master) *lane_1*ram_x*] $core_x0 $core_y0 MX
-place_on_grid [find_macro $::floorplan(state_ram_master) *lane_1*ram_y*] $core_x0 $lane_1_y_row R0
+place_on_grid [find_macro $::floorplan(state_ram_master) *lane_1*ram_y*] $core_x0 $lane_1_y_row MX
 
 # ------------------------------------------------------------------------------
 # Halos

@@ -4,6 +4,6 @@
 
 # The stock flow repairs timing only after the clock tree. Repairing setup
 # here, with ideal clocks, hands the tree a netlist near closure. Hold waits
-# for the tree.
+# for the tree. The margin is the later stages' (backend.mk).
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN)

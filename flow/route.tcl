@@ -11,7 +11,7 @@ if { ![grt::have_routes] } {
   #
   # Crowding Metal2 slows detailed routing most, as Metal2 and Metal3 carry
   # the cells' pin access. Metal5 is the only signal layer over the macros.
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
   set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.50
   set_global_routing_layer_adjustment Metal4 0.15

@@ -18,7 +18,7 @@ set ::floorplan(vertical_channel) 95.0
 set ::floorplan(column_gap)       20.0
 set ::floorplan(east_margin)      30.0
 set ::floorplan(south_strip)      200.0
-set ::floorplan(lane_gap)         400.0
+set ::floorplan(lane_gap)         240.0
 set ::floorplan(halo)             10.0
 
 set ::floorplan(state_ram_master) RM_IHPSG13_2P_256x32_c2_bm_bist

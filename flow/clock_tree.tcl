@@ -1,0 +1,251 @@
+# ==============================================================================
+# clock_tree.tcl    Own balanced core clock tree from the test mux
+# ==============================================================================
+
+# The tree builder's binary H-tree took nine or ten levels of buf_16 to the
+# core's 6,600 sinks, and six delay buffers on top to balance the gated
+# branches, for 4.3 ns of insertion at the slow corner against a limit of
+# 2.7 ns (first routed layout). A tree of fanout up to 8, Liberty's limit,
+# needs far fewer levels. This tree has the same number of buffers on every path from the
+# root to a register, counting a clock gate as one, so that gated and free
+# branches match by construction:
+#
+#   test mux -> root buffer -> tree net -> top buffers, then
+#   five levels -> registers and macros
+#   lane gate -> gate buffer -> three levels -> lane registers
+#   east buffer -> entry or read gate -> gate buffer -> two levels
+#
+# Each net's loads are split into groups by halving along the longer side of
+# their box, with a buffer at each group's mean place. The loads per net
+# stay at 8 or fewer. Detailed placement legalizes the buffers afterwards.
+
+namespace eval clock_tree {
+  variable buffer_master sg13g2_buf_16
+  variable leaf_master   sg13g2_buf_8
+  variable max_fanout    8
+  variable tree_levels   5
+  variable count         0
+  variable top_split     3
+}
+
+# ------------------------------------------------------------------------------
+# Loads
+# ------------------------------------------------------------------------------
+
+# Input pins on a net, each as {iterm x y}, at the pin's instance origin
+proc clock_tree::loads_of { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend loads [list $iterm [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  }
+  return $loads
+}
+
+proc clock_tree::mean_place { loads } {
+  set x 0.0
+  set y 0.0
+  foreach load $loads {
+    set x [expr { $x + [lindex $load 1] }]
+    set y [expr { $y + [lindex $load 2] }]
+  }
+  set count [llength $loads]
+  return [list [expr { round($x / $count) }] [expr { round($y / $count) }]]
+}
+
+# Split loads into a number of groups of near equal size, halving along the
+# longer side of their box each time
+proc clock_tree::split_loads { loads groups } {
+  if { $groups <= 1 } {
+    return [list $loads]
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width  [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set axis   [expr { $width >= $height ? 1 : 2 }]
+  set sorted [lsort -integer -index $axis $loads]
+
+  set first_groups [expr { $groups / 2 }]
+  set cut          [expr { round([llength $loads] * double($first_groups) / $groups) }]
+  return [concat \
+    [split_loads [lrange $sorted 0 [expr { $cut - 1 }]] $first_groups] \
+    [split_loads [lrange $sorted $cut end] [expr { $groups - $first_groups }]]]
+}
+
+# ------------------------------------------------------------------------------
+# Edits
+# ------------------------------------------------------------------------------
+
+proc clock_tree::move_load { iterm net } {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# A buffer at a place, driven from a net, driving a new net
+proc clock_tree::add_buffer { net x y prefix { master_name "" } } {
+  variable buffer_master
+  variable count
+  if { $master_name eq "" } {
+    set master_name $buffer_master
+  }
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set name   "${prefix}_[incr count]"
+
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+
+  set out [odb::dbNet_create $block "${name}_clock"]
+  $out setSigType CLOCK
+  [$inst findITerm X] connect $out
+  return $out
+}
+
+# Loads of a net moved under a given number of buffer levels. The last level
+# drives full groups of eight, and the levels above share the fanout evenly,
+# never leaving a group too large for the levels below it.
+proc clock_tree::build_levels { net loads levels prefix } {
+  variable max_fanout
+  variable leaf_master
+  variable buffer_master
+  set count [llength $loads]
+  if { $levels == 0 } {
+    if { $count > $max_fanout } {
+      utl::error FLW 911 "[$net getName]: $count loads left for one net"
+    }
+    foreach load $loads {
+      move_load [lindex $load 0] $net
+    }
+    return
+  }
+
+  set leaves [expr { int(ceil($count / double($max_fanout))) }]
+  if { $levels == 1 } {
+    set groups $leaves
+    set master $leaf_master
+  } else {
+    set needed [expr { int(ceil($leaves / pow($max_fanout, $levels - 1))) }]
+    set even   [expr { round(pow($leaves, 1.0 / $levels)) }]
+    set groups [expr { max($needed, $even, 1) }]
+    set master $buffer_master
+  }
+  if { $groups > $max_fanout } {
+    utl::error FLW 912 "[$net getName]: $count loads do not fit under $levels levels"
+  }
+
+  foreach group [split_loads $loads $groups] {
+    lassign [mean_place $group] x y
+    set group_net [add_buffer $net $x $y $prefix $master]
+    build_levels $group_net $group [expr { $levels - 1 }] $prefix
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Core tree
+# ------------------------------------------------------------------------------
+
+proc clock_tree::gate_of { load } {
+  set inst [[lindex $load 0] getInst]
+  return [string match sg13g2_slgcp* [[$inst getMaster] getName]]
+}
+
+# Loads below a clock gate get their own levels: one buffer beside the gate,
+# then enough levels to reach the gate's registers
+proc clock_tree::build_gated { gate_load levels } {
+  set gate  [[lindex $gate_load 0] getInst]
+  set net   [[$gate findITerm GCLK] getNet]
+  set loads [loads_of $net]
+  foreach load $loads {
+    [lindex $load 0] disconnect
+  }
+
+  # The gate moves to the mean place of its registers, so that the long wire
+  # lies ahead of it, where every branch has one
+  lassign [mean_place $loads] x y
+  $gate setLocation [expr { $x - [[$gate getMaster] getWidth] }] $y
+  set box      [$gate getBBox]
+  set gate_net [add_buffer $net [$box xMax] [$box yMin] clock_gate_buffer]
+  build_levels $gate_net $loads $levels clock_tree_gated
+}
+
+proc clock_tree::build_core { mux_name } {
+  variable tree_levels
+  set block [ord::get_db_block]
+  set mux   [$block findInst $mux_name]
+  set net   [[$mux findITerm X] getNet]
+  set loads [loads_of $net]
+
+  # Root buffer beside the mux, which drives no long wire itself
+  set box       [$mux getBBox]
+  set tree_net  [add_buffer $net [$box xMax] [$box yMin] clock_tree_root]
+  foreach load $loads {
+    [lindex $load 0] disconnect
+  }
+
+  # Sort the loads: registers and macros, lane gates, and the east gates
+  set free_loads {}
+  set lane_gates {}
+  set east_gates {}
+  foreach load $loads {
+    if { ![gate_of $load] } {
+      lappend free_loads $load
+    } elseif { [string match u_lane_* [[[lindex $load 0] getInst] getName]] } {
+      lappend lane_gates $load
+    } else {
+      lappend east_gates $load
+    }
+  }
+
+  # Free registers: five levels under the tree net, in four groups
+  foreach group [split_loads $free_loads 4] {
+    lassign [mean_place $group] x y
+    set group_net [add_buffer $tree_net $x $y clock_tree]
+    build_levels $group_net $group [expr { $tree_levels - 1 }] clock_tree
+  }
+
+  # Lane gates straight on the tree net: gate, gate buffer, three levels
+  foreach gate_load $lane_gates {
+    move_load [lindex $gate_load 0] $tree_net
+    build_gated $gate_load [expr { $tree_levels - 2 }]
+  }
+
+  # East gates one buffer down: buffer, gate, gate buffer, two levels
+  foreach group [split_loads $east_gates [expr { int(ceil([llength $east_gates] / 8.0)) }]] {
+    lassign [mean_place $group] x y
+    set group_net [add_buffer $tree_net $x $y clock_tree_east]
+    foreach gate_load $group {
+      move_load [lindex $gate_load 0] $group_net
+      build_gated $gate_load [expr { $tree_levels - 3 }]
+    }
+  }
+
+  # One more level under the tree net, the same for every branch, so that the
+  # root buffer drives three short wires instead of eight across the core.
+  # Measured at the clock tree stage with placement parasitics, it took the
+  # core skew from 0.66 to 0.44 ns and the insertion from 2.56 to 2.44 ns.
+  if { $clock_tree::top_split > 1 } {
+    set top_loads [loads_of $tree_net]
+    foreach load $top_loads {
+      [lindex $load 0] disconnect
+    }
+    foreach group [split_loads $top_loads $clock_tree::top_split] {
+      lassign [mean_place $group] x y
+      set group_net [add_buffer $tree_net $x $y clock_tree_top]
+      foreach load $group {
+        move_load [lindex $load 0] $group_net
+      }
+    }
+  }
+
+  set fanout [llength [loads_of $tree_net]]
+  if { $fanout > 8 } {
+    utl::error FLW 914 "the core tree net drives $fanout loads"
+  }
+  utl::info FLW 915 "core clock tree: [set clock_tree::count] buffers, tree net fanout $fanout"
+}
