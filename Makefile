@@ -14,6 +14,12 @@ LOGS     = $(WORK)/logs/$(PLATFORM)/$(DESIGN)/$(FLOW_VARIANT)
 OBJECTS  = $(WORK)/objects/$(PLATFORM)/$(DESIGN)/$(FLOW_VARIANT)
 VIEWS    = build/views
 
+# The signed-off layout: the ECO round on the routed database, or the
+# routed database itself with SIGNOFF_VARIANT=base
+SIGNOFF_VARIANT ?= eco
+SIGNED          = $(WORK)/results/$(PLATFORM)/$(DESIGN)/$(SIGNOFF_VARIANT)
+SIGNED_STAGE    = $(if $(filter base,$(SIGNOFF_VARIANT)),final,eco)
+
 # Every ORFS stage runs in a make of its own and leaves its database in RESULTS
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) \
@@ -89,34 +95,34 @@ include flow/eco.mk
 
 views: gds lef liberty netlist spef sdc
 
-gds: final
+gds: $(SIGNED_STAGE)
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(SIGNED)/6_final.gds $(VIEWS)/$(DESIGN).gds
 
-netlist: final
+netlist: $(SIGNED_STAGE)
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
+	cp $(SIGNED)/6_final.v $(VIEWS)/$(DESIGN).v
 
-sdc: final
+sdc: $(SIGNED_STAGE)
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.sdc $(VIEWS)/$(DESIGN).sdc
+	cp $(SIGNED)/6_final.sdc $(VIEWS)/$(DESIGN).sdc
 
-spef: final
+spef: $(SIGNED_STAGE)
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
+	cp $(SIGNED)/6_final.spef $(VIEWS)/$(DESIGN).spef
 
 # One session per corner: with both loaded the fast view gets slow clock-to-output
-liberty: final
+liberty: $(SIGNED_STAGE)
 	mkdir -p $(VIEWS)
 	for corner in slow fast; do \
-	  $(call orfs_run,flow/scripts/timing_view.tcl,timing_view_$$corner) \
+	  $(call orfs_run,flow/scripts/timing_view.tcl,timing_view_$$corner) FLOW_VARIANT=$(SIGNOFF_VARIANT) \
 	    VIEW_CORNER=$$corner VIEW_SDC=constraints/mode_a.sdc \
 	    VIEW_LIBERTY=$(abspath $(VIEWS))/$(DESIGN)_$$corner.lib || exit 1; \
 	done
 
-lef: final
+lef: $(SIGNED_STAGE)
 	mkdir -p $(VIEWS)
-	$(ORFS) do-generate_abstract CORNERS=slow
-	cp $(RESULTS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).lef
+	$(ORFS) do-generate_abstract CORNERS=slow FLOW_VARIANT=$(SIGNOFF_VARIANT)
+	cp $(SIGNED)/$(DESIGN).lef $(VIEWS)/$(DESIGN).lef
 
 include signoff/checks.mk

@@ -30,5 +30,5 @@ ci-floorplan: ci-place
 
 # Floorplan and scan targets on the final layout
 .PHONY: ci-floorplan-final
-ci-floorplan-final: final
-	$(call orfs_run,flow/scripts/check_floorplan.tcl,check_floorplan_final) CHECK_ODB=$(RESULTS)/6_final.odb
+ci-floorplan-final: $(SIGNED_STAGE)
+	$(call orfs_run,flow/scripts/check_floorplan.tcl,check_floorplan_final) CHECK_ODB=$(abspath $(SIGNED))/6_final.odb

@@ -23,10 +23,13 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: eco
 
+# The ECO's source is the routed base; a later round names its own source
+ECO_PREREQUISITE = $(if $(filter base,$(ECO_SOURCE_VARIANT)),final,)
+
 # The routed database, its constraints and parasitics seed the variant, and
 # the source variant stays as routed. The final report and the GDS then run as
 # for the base.
-eco:
+eco: $(ECO_PREREQUISITE)
 	mkdir -p $(ECO_RESULTS)
 	for file in 6_final.odb 6_final.sdc 6_final.spef; do \
 	  cp $(ECO_SOURCE)/$$file $(ECO_RESULTS)/$$file || exit 1; \

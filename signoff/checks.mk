@@ -17,15 +17,15 @@ fourstate-sim:
 	tests/fourstate/run.sh
 
 # Scan shift through every chain of the final netlist
-scan-sim: final
-	tests/scan/run.sh $(RESULTS)/6_final.odb
+scan-sim: $(SIGNED_STAGE)
+	tests/scan/run.sh $(SIGNED)/6_final.odb
 
 # Every check the signoff command makes
-signoff-run: final
-	signoff run signoff/ishizuchi_ct.toml --out build/signoff
+signoff-run: $(SIGNED_STAGE)
+	signoff run signoff/ishizuchi_ct.toml -D variant=$(SIGNOFF_VARIANT) --record --out build/signoff
 
 # The project's own checks beside it
-own-checks: final
+own-checks: $(SIGNED_STAGE)
 	status=0; \
 	$(MAKE) --no-print-directory switch-sim || status=1; \
 	$(MAKE) --no-print-directory fourstate-sim || status=1; \
@@ -36,7 +36,7 @@ own-checks: final
 	exit $$status
 
 # From a clean checkout: the flow to GDS, the views, signoff and own checks
-signoff: final views
+signoff: $(SIGNED_STAGE) views
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -9,10 +9,15 @@ design  = "design.json"
 # Flow outputs
 # ------------------------------------------------------------------------------
 
+# The layout is the ECO round's by default: -D variant=base for the routed
+# database before it
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/ishizuchi_ct/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/ishizuchi_ct/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/ishizuchi_ct/base/6_final.gds"
+odb   = "build/flow/results/ihp-sg13g2/ishizuchi_ct/$variant/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/ishizuchi_ct/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -8,8 +8,8 @@ OWN_CHECK_DIR ?= build/owncheck
 # Clock trees: one openroad session per mode and corner
 # ------------------------------------------------------------------------------
 
-CLOCK_TREE_ODB     ?= $(RESULTS)/6_final.odb
-CLOCK_TREE_SPEF    ?= $(RESULTS)/6_final.spef
+CLOCK_TREE_ODB     ?= $(SIGNED)/6_final.odb
+CLOCK_TREE_SPEF    ?= $(SIGNED)/6_final.spef
 CLOCK_TREE_SDC_DIR ?= constraints
 CLOCK_TREE_MODES   ?= mode_a mode_b shift
 CLOCK_TREE_CORNERS ?= slow fast
@@ -44,7 +44,7 @@ check-clock-tree: $(addprefix clock-tree-,$(CLOCK_TREE_RUNS))
 # TopMetal2 spacing beside wide lines
 # ------------------------------------------------------------------------------
 
-TM2_GDS    ?= $(RESULTS)/6_final.gds
+TM2_GDS    ?= $(SIGNED)/6_final.gds
 TM2_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 check-tm2:
