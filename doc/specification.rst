@@ -273,14 +273,19 @@ channel and the east margin.
 
 The core is laid out from west to east in the order of the data flow.
 
-- The west column holds the state RAMs flush with the west edge. Lane 0 sits
-  at the north-west between its two RAMs (pol X at the north edge in R0, pol
-  Y below it in MX), so both pin edges face the lane's logic. Lane 1 mirrors
-  it at the south-west. The band between the lanes holds the input registers
-  at the west pins and the configuration.
+- The west column holds the state RAMs flush with the west edge. Lane 0's
+  pol X RAM lies at the north edge in R0, with its pins toward a lane gap of
+  240 um that holds the pol X state update. Its pol Y RAM lies below the gap,
+  also in R0, with its pins toward the band between the lanes, where the pol
+  Y state update lies beside the input registers, the configuration and the
+  requantizers that it shares nets with. Lane 1 mirrors lane 0 at the
+  south-west in MX. With pol Y facing the lane gap, as first planned, the
+  placer split the pol Y logic on both sides of its RAM and the routes
+  between the parts went round it, which cost 2.4 ns of setup slack in the
+  first routed layout.
 - A vertical channel of about 95 um runs east of the state RAMs. Metal5 is
   horizontal, so no net crosses a RAM north to south, and every net between
-  the band and a lane uses this channel. The core clock trunk rises in it.
+  the band and a lane uses this channel.
 - The four banks form a 2 x 2 array east of the channel, 20 um apart in x,
   with a channel of about 550 um between the rows. The north row is in R0
   and the south row in MX, so all bank pins face the channel. Each buffer is
@@ -312,10 +317,22 @@ TM2.bR). Static IR drop must stay within 3% on each rail.
 clk_800, clk_640 and scan_clk enter on the south edge below the vertical
 channel, with clock_select and the core test mux beside them. link_clk enters
 at the east end of the south edge beside the link test mux. The core tree
-rises in the vertical channel and branches west into the lanes and east along
-the bank channel. It drives every core flop and the eight macro clock pins.
-Insertion delay is at most 2.7 ns from the block's clock port and skew at
-most 0.6 ns, macro clock pins included, on each tree in every mode.
+drives every core flop and the eight macro clock pins. Insertion delay is at
+most 2.7 ns from the block's clock port and skew at most 0.6 ns, macro clock
+pins included, on each tree in every mode.
+
+The core tree is built by the flow's own script rather than the tree
+builder, whose binary H-tree took nine or ten buffer levels and balancing
+delay buffers, 4.3 ns of insertion in the first routed layout. The script
+puts one buffer beside the test mux and three top buffers under it, then
+the same number of buffer levels on every path to a register, a clock gate
+counting as one level: five levels to the free registers and macros, and
+gate, gate buffer and three levels to each lane's registers. Every net has
+at most eight loads, and each net's loads are split into groups of near
+equal size by halving along the longer side of their box, with the next
+buffer at the group's mean place. Each clock gate moves to the mean place
+of its registers. Clock nets route on Metal4 and Metal5. The tree builder
+makes the link tree, which has 150 sinks.
 
 Scan uses sg13g2_sdfrbp flops in 8 chains, each within one tree and ordered
 by placement. No chain ends on a synchronizer's first stage. The clock_select

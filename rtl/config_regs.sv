@@ -224,12 +224,22 @@ module config_regs (
   // One entry is enough: the writer copies it seven edges after the first
   // beat, and the next first beat comes at least eight cycles later.
 
+  // Both sums are formed ahead of the select, so that the first beat's
+  // select, late in the cycle, passes no adder.
+
+  logic        take_shadow_count;
   logic [31:0] next_sample_count;
   logic [31:0] following_sample_count;
+  logic [31:0] shadow_count_after;
+  logic [31:0] following_count_after;
+  logic [31:0] next_count_after;
 
-  assign next_sample_count = (apply_update && sample_count_written)
-                           ? shadow_sample_count
-                           : following_sample_count;
+  assign take_shadow_count     = apply_update && sample_count_written;
+  assign shadow_count_after    = shadow_sample_count + FRAME_SAMPLES;
+  assign following_count_after = following_sample_count + FRAME_SAMPLES;
+
+  assign next_sample_count = take_shadow_count ? shadow_sample_count : following_sample_count;
+  assign next_count_after  = take_shadow_count ? shadow_count_after  : following_count_after;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -237,7 +247,7 @@ module config_regs (
       frame_sample_count     <= '0;
       frame_dropped_beats    <= '0;
     end else if (beat_first) begin
-      following_sample_count <= next_sample_count + FRAME_SAMPLES;
+      following_sample_count <= next_count_after;
       frame_sample_count     <= next_sample_count;
       frame_dropped_beats    <= dropped_beat_count;
     end

@@ -489,12 +489,13 @@ module corner_turn (
   assign issue_group          = issue_address[9:5];
   assign reader_first_channel = record_first_channel[reader_buffer];
 
+  // One AND-OR level over the groups rather than a chain of 24 muxes,
+  // which missed the period by 0.1 ns. At most one group matches.
   always_comb begin
     selected_first_channel = '0;
     for (int group = 0; group < GROUPS; group++) begin
-      if (issue_group == 5'(group)) begin
-        selected_first_channel = reader_first_channel[group];
-      end
+      selected_first_channel = selected_first_channel
+                             | (reader_first_channel[group] & {16{issue_group == 5'(group)}});
     end
   end
 

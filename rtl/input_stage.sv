@@ -34,11 +34,16 @@ module input_stage (
   // Port register
   // ==========================================================================
 
+  // The first-beat decode is registered beside the port, since the first
+  // beat enables the set store's 900 registers and the sample count adder,
+  // which missed the period by 0.3 ns with the decode after the register.
+
   logic [127:0] port_data;
   logic [7:0]   port_channel;
   logic [3:0]   port_sample;
   logic         port_cfg;
   logic         port_valid;
+  logic         port_first;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -47,12 +52,14 @@ module input_stage (
       port_sample  <= '0;
       port_cfg     <= 1'b0;
       port_valid   <= 1'b0;
+      port_first   <= 1'b0;
     end else begin
       port_data    <= bf_data;
       port_channel <= bf_channel;
       port_sample  <= bf_sample;
       port_cfg     <= bf_cfg;
       port_valid   <= bf_valid;
+      port_first   <= bf_valid && !bf_cfg && (bf_channel == 8'd0) && (bf_sample == 4'd0);
     end
   end
 
@@ -66,7 +73,7 @@ module input_stage (
   logic accepted;
 
   assign data_beat   = port_valid && !port_cfg;
-  assign first_beat  = data_beat && (port_channel == 8'd0) && (port_sample == 4'd0);
+  assign first_beat  = port_first;
   assign pair_mapped = port_channel[7:1] < {group_count, 2'b00};
   assign accepted    = first_beat || (!port_channel[0] && pair_mapped);
 

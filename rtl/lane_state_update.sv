@@ -27,7 +27,6 @@ module lane_state_update (
 
   localparam logic [11:0] INITIAL_GAIN  = 12'd256;
   localparam logic [19:0] INITIAL_POWER = 20'd0;
-  localparam logic [31:0] INITIAL_STATE = {INITIAL_GAIN, INITIAL_POWER};
   localparam logic [11:0] MINIMUM_GAIN  = 12'd1;
   localparam logic [11:0] MAXIMUM_GAIN  = 12'd4095;
 
@@ -105,32 +104,51 @@ module lane_state_update (
 
   logic [31:0] ram_state;
   logic [3:0]  shift_2;
-  logic        select_write;
-  logic        select_hold_1;
-  logic        select_hold_2;
-  logic        select_ram;
-  logic        select_initial;
   logic        forward_any;
 
   assign forward_any = forward_write || forward_hold_1 || forward_hold_2;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      ram_state      <= '0;
-      shift_2        <= '0;
-      select_write   <= 1'b0;
-      select_hold_1  <= 1'b0;
-      select_hold_2  <= 1'b0;
-      select_ram     <= 1'b0;
-      select_initial <= 1'b0;
+      ram_state <= '0;
+      shift_2   <= '0;
     end else begin
-      ram_state      <= read_data;
-      shift_2        <= integration_shift;
-      select_write   <= forward_write;
-      select_hold_1  <= !forward_write && forward_hold_1;
-      select_hold_2  <= !forward_write && !forward_hold_1 && forward_hold_2;
-      select_ram     <= !forward_any && slot_valid;
-      select_initial <= !forward_any && !slot_valid;
+      ram_state <= read_data;
+      shift_2   <= integration_shift;
+    end
+  end
+
+  // Each select is registered twice, one copy for the power and one for the
+  // gain. A single register drove both halves of the mux and the logic
+  // after them through 2.9 ns of buffers at placement (run 005). keep
+  // stops synthesis from merging the copies, and from merging them with the
+  // other polarization's, which have the same inputs.
+
+  localparam int POWER_COPY = 0;
+  localparam int GAIN_COPY  = 1;
+
+  logic [1:0] select_write;
+  logic [1:0] select_hold_1;
+  logic [1:0] select_hold_2;
+  logic [1:0] select_ram;
+  logic [1:0] select_initial;
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clock or negedge reset_n) begin
+      if (!reset_n) begin
+        select_write[copy]   <= 1'b0;
+        select_hold_1[copy]  <= 1'b0;
+        select_hold_2[copy]  <= 1'b0;
+        select_ram[copy]     <= 1'b0;
+        select_initial[copy] <= 1'b0;
+      end else begin
+        select_write[copy]   <= forward_write;
+        select_hold_1[copy]  <= !forward_write && forward_hold_1;
+        select_hold_2[copy]  <= !forward_write && !forward_hold_1 && forward_hold_2;
+        select_ram[copy]     <= !forward_any && slot_valid;
+        select_initial[copy] <= !forward_any && !slot_valid;
+      end
     end
   end
 
@@ -144,18 +162,20 @@ module lane_state_update (
 
   logic [31:0] hold_1;
   logic [31:0] hold_2;
-  logic [31:0] current_state;
   logic [19:0] current_power;
   logic [11:0] current_gain;
 
-  assign current_state = ({32{select_write}}   & write_data)
-                       | ({32{select_hold_1}}  & hold_1)
-                       | ({32{select_hold_2}}  & hold_2)
-                       | ({32{select_ram}}     & ram_state)
-                       | ({32{select_initial}} & INITIAL_STATE);
+  assign current_power = ({20{select_write[POWER_COPY]}}   & write_data[19:0])
+                       | ({20{select_hold_1[POWER_COPY]}}  & hold_1[19:0])
+                       | ({20{select_hold_2[POWER_COPY]}}  & hold_2[19:0])
+                       | ({20{select_ram[POWER_COPY]}}     & ram_state[19:0])
+                       | ({20{select_initial[POWER_COPY]}} & INITIAL_POWER);
 
-  assign current_power = current_state[19:0];
-  assign current_gain  = current_state[31:20];
+  assign current_gain  = ({12{select_write[GAIN_COPY]}}    & write_data[31:20])
+                       | ({12{select_hold_1[GAIN_COPY]}}   & hold_1[31:20])
+                       | ({12{select_hold_2[GAIN_COPY]}}   & hold_2[31:20])
+                       | ({12{select_ram[GAIN_COPY]}}      & ram_state[31:20])
+                       | ({12{select_initial[GAIN_COPY]}}  & INITIAL_GAIN);
 
   // p + ((s - p) >>> k) equals p - (p >> k) + (s >> k) - b, where b is 1
   // when the low k bits of s are below those of p. Both results are summed
@@ -166,6 +186,7 @@ module lane_state_update (
   logic        fraction_borrow;
   logic [19:0] power_without_borrow;
   logic [19:0] power_with_borrow;
+  logic [19:0] next_power;
   logic [23:0] gain_product;
   logic [19:0] power_3;
   logic [11:0] gain_3;
@@ -177,6 +198,7 @@ module lane_state_update (
   assign fraction_borrow      = sample_fraction < (current_power & fraction_mask);
   assign power_without_borrow = current_power + sample_shifted - power_shifted;
   assign power_with_borrow    = current_power + sample_shifted + ~power_shifted;
+  assign next_power           = fraction_borrow ? power_with_borrow : power_without_borrow;
   assign gain_product         = current_gain * current_gain;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -186,10 +208,24 @@ module lane_state_update (
       gain_square_3 <= '0;
       target_3      <= '0;
     end else begin
-      power_3       <= fraction_borrow ? power_with_borrow : power_without_borrow;
+      power_3       <= next_power;
       gain_3        <= current_gain;
       gain_square_3 <= 16'(gain_product >> 8);
       target_3      <= gain_target;
+    end
+  end
+
+  // A second register of the power's high bits feeds the product alone, so
+  // that power_3 drives only the written state. keep holds it apart from
+  // power_3 in synthesis.
+  logic [11:0] power_high_3;
+
+  (* keep *)
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      power_high_3 <= '0;
+    end else begin
+      power_high_3 <= next_power[19:8];
     end
   end
 
@@ -206,7 +242,7 @@ module lane_state_update (
   logic        below_target;
   logic [11:0] next_gain;
 
-  assign target_error = 25'(29'(power_3[19:8] * gain_square_3 - {target_3, 4'h0}) >> 4);
+  assign target_error = 25'(29'(power_high_3 * gain_square_3 - {target_3, 4'h0}) >> 4);
   assign below_target = target_error[24];
   assign above_target = !target_error[24] && (|target_error[23:0]);
 
