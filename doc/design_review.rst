@@ -51,10 +51,13 @@ so.
      - Each lane is walled in by its RAMs with a 17 um corridor, and the
        core trunk detours.
      - major
-     - RAMs flush with the west edge, a vertical channel of about 95 um, the
-       trunk in the channel, bank columns 20 um apart.
-     - floorplan check in CI; global route overflow and congestion map at
-       placement
+     - RAMs flush with the west edge, a vertical channel of about 95 um,
+       bank columns 20 um apart. Each pol Y RAM faces the band, so that no
+       lane's logic lies on both sides of a RAM (run 005). The core tree is
+       the flow's own, with buffers at the mean place of their loads, so it
+       needs no corridor of its own.
+     - floorplan check in CI (macro orientation passes from run 005);
+       global route overflow and congestion map at placement
    * - DR-5
      - A pulse limit of 4.69 ns fails every clk_800 phase.
      - major

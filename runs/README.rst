@@ -55,3 +55,12 @@ corner. A dash means that the stage was not reached.
      - 0
      - 0 (router), 39 antennas
      - -
+   * - 005
+     - 9b67495 with the floorplan and tree of fa71f24
+     - clock tree (stopped)
+     - +0.408 (single corner -0.019)
+     - -
+     - +0.023
+     - -
+     - -
+     - -
