@@ -70,7 +70,6 @@ package ishizuchi_ct_bench_pkg;
     bit         any_write;
     bit         last_write_commit;
     bit         count_written;
-    bit         first_frame;
 
     // set named by the latest first beat
     frame_set_t active;
@@ -175,13 +174,17 @@ package ishizuchi_ct_bench_pkg;
     function void reset();
       decision          = "";
       shadow            = reset_set();
-      active            = reset_set();
       any_write         = 0;
       last_write_commit = 0;
       count_written     = 0;
-      first_frame       = 1;
       dropped_beats     = 0;
       dropped_frames    = 0;
+
+      // The count before the first frame is taken as -16, so that the first
+      // frame gets 0 unless a committed write sets another.
+      active              = reset_set();
+      active.sample_count = 32'hFFFF_FFF0;
+
       for (int p = 0; p < PAIRS; p++) begin
         newest_valid[p] = 0;
         older_valid[p]  = 0;
@@ -273,7 +276,7 @@ package ishizuchi_ct_bench_pkg;
       // set load
       apply  = last_write_commit || !any_write;
       loaded = apply ? shadow : active;
-      if (first_frame || (apply && count_written)) begin
+      if (apply && count_written) begin
         loaded.sample_count = shadow.sample_count;
       end else begin
         loaded.sample_count = active.sample_count + 32'd16;
@@ -281,7 +284,6 @@ package ishizuchi_ct_bench_pkg;
       if (apply) begin
         count_written = 0;
       end
-      first_frame          = 0;
       loaded.dropped_beats = 16'(dropped_beats);
       active               = loaded;
 

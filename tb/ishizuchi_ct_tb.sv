@@ -1253,6 +1253,7 @@ module ishizuchi_ct_tb;
     endtask
 
     task test_core_reset();
+      int first;
       int condition;
       int conditions [7];
       conditions = '{WHEN_STALLED, WHEN_STREAMING, WHEN_HEADER_HELD, WHEN_LAST_HELD,
@@ -1281,7 +1282,70 @@ module ishizuchi_ct_tb;
         recover_after_core_reset(i == 0 || i == 4);
         settle();
       end
+
+      // A committed SAMPLE_COUNT that no first beat has taken yet is
+      // discarded by the reset. An update left open after the reset keeps the
+      // reset set for two frames, and its COMMIT then loads the shadows
+      // without a written count, so the running count goes on.
+      set_phase("core_reset_discards_pending_sample_count");
+      configure(8'h03, 32'h0000_9999);
+      configure(8'h05, 32'h7000_0000);
+      configure(8'h06, 32'd0);
+      idle(20);
+      core_reset_while_idle();
+      first = model.frame_count;
+      configure(8'h04, 32'h0000_00C3);
+      send_frames(24, 2, 0);
+      configure(8'h06, 32'd0);
+      send_frames(24, 1, 0);
+      drain(20000);
+      check_label(first,     32'd0,  8'h00);
+      check_label(first + 1, 32'd16, 8'h00);
+      check_label(first + 2, 32'd32, 8'hC3);
+
+      // SAMPLE_COUNT written after a reset in an update left open: the first
+      // frame still counts from 0, and the COMMIT applies the written count.
+      set_phase("core_reset_open_sample_count_update");
+      core_reset_while_idle();
+      first = model.frame_count;
+      configure(8'h02, 32'd2);
+      configure(8'h05, 32'h0123_4560);
+      send_frames(24, 1, 0);
+      configure(8'h06, 32'd0);
+      drain(20000);
+      send_frames(2, 1, 0);
+      drain(20000);
+      send_frames(2, 1, 0);
+      drain(20000);
+      check_label(first,     32'd0,          8'h00);
+      check_label(first + 1, 32'h0123_4560, 8'h00);
+      check_label(first + 2, 32'h0123_4570, 8'h00);
     endtask
+
+    // Core reset with the beamformer idle and the link drained
+    task core_reset_while_idle();
+      fork
+        pulse_resets(1, 0);
+      join_none
+      do begin
+        idle(1);
+      end while (core_rst_n);
+      ride_out_core_reset();
+    endtask
+
+    // The link checker compares every header with the bench model, so the
+    // model's labels are held here to the values that the phase expects.
+    function void check_label(int frame, logic [31:0] sample_count, logic [7:0] beam);
+      if (!model.frame_label.exists(frame)) begin
+        report_error($sformatf("frame %0d was never started", frame));
+      end else if (model.frame_label[frame].sample_count !== sample_count ||
+                   model.frame_label[frame].station !== 16'h0000 ||
+                   model.frame_label[frame].beam !== beam) begin
+        report_error($sformatf("bench model labels frame %0d with count %08h station %04h beam %02h",
+                               frame, model.frame_label[frame].sample_count,
+                               model.frame_label[frame].station, model.frame_label[frame].beam));
+      end
+    endfunction
 
     function string condition_name(int condition);
       case (condition)
