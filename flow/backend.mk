@@ -36,6 +36,10 @@ export POST_CTS_TCL           = $(FLOW_DIR)/clock.tcl
 export SETUP_SLACK_MARGIN = 0.4
 export HOLD_SLACK_MARGIN  = 0.06
 
+# The flow clears SETUP_SLACK_MARGIN in the placement stage, so the setup
+# repair after placement (place_repair.tcl) reads it under a name of its own
+export PLACE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
