@@ -197,6 +197,12 @@ set_output_delay {*}$link_edge -min 0.0  $link_outputs
 set_input_delay  {*}$link_edge -max 3.2  [get_ports link_ready]
 set_input_delay  {*}$link_edge -min 0.0  [get_ports link_ready]
 
+# In shift mode the link outputs count from scan_clk's mean arrival, which the
+# core tree sets, while their registers hang on the shorter link tree. The
+# same budget here lets hold repair see those outputs (shift mode's link port).
+set_output_delay {*}$scan_edge -max 20.0 -add_delay $link_outputs
+set_output_delay {*}$scan_edge -min 0.0  -add_delay $link_outputs
+
 # Scan, south edge. scan_en is timed like a scan input, so that the shift
 # enable's net is built for scan_clk.
 set scan_inputs [get_ports {scan_in[*] scan_en}]
