@@ -91,7 +91,7 @@ include flow/eco.mk
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-.PHONY: views gds lef liberty netlist spef sdc
+.PHONY: views gds lef liberty netlist spef sdc picture
 
 views: gds lef liberty netlist spef sdc
 
@@ -114,7 +114,7 @@ spef: $(SIGNED_STAGE)
 # One session per corner: with both loaded the fast view gets slow clock-to-output
 liberty: $(SIGNED_STAGE)
 	mkdir -p $(VIEWS)
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  $(call orfs_run,flow/scripts/timing_view.tcl,timing_view_$$corner) FLOW_VARIANT=$(SIGNOFF_VARIANT) \
 	    VIEW_CORNER=$$corner VIEW_SDC=constraints/mode_a.sdc \
 	    VIEW_LIBERTY=$(abspath $(VIEWS))/$(DESIGN)_$$corner.lib || exit 1; \
@@ -124,5 +124,10 @@ lef: $(SIGNED_STAGE)
 	mkdir -p $(VIEWS)
 	$(ORFS) do-generate_abstract CORNERS=slow FLOW_VARIANT=$(SIGNOFF_VARIANT)
 	cp $(SIGNED)/$(DESIGN).lef $(VIEWS)/$(DESIGN).lef
+
+# Picture of the signed-off GDS, committed as runs/layout.png
+picture: $(SIGNED_STAGE)
+	mkdir -p $(VIEWS)
+	$(PYTHON_EXE) flow/scripts/layout_picture.py $(SIGNED)/6_final.gds $(VIEWS)/layout.png
 
 include signoff/checks.mk
