@@ -21,15 +21,31 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) \
            FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: eco
+.PHONY: eco eco-round
 
 # The ECO's source is the routed base; a later round names its own source
 ECO_PREREQUISITE = $(if $(filter base,$(ECO_SOURCE_VARIANT)),final,)
 
+# The round's inputs by content: the source database, the ECO script and the
+# margins. Sign-off, views and own checks each name eco as a prerequisite,
+# in makes of their own, so the round runs again only when these change.
+ECO_STAMP = $(ECO_RESULTS)/eco_inputs.txt
+
+eco: $(ECO_PREREQUISITE)
+	@mkdir -p $(ECO_RESULTS)
+	@inputs="$$(cat $(ECO_SOURCE)/6_final.odb flow/eco.tcl flow/eco.mk | sha1sum | cut -c1-40) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN)"; \
+	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_STAMP) 2>/dev/null)" = "$$inputs" ]; then \
+	  echo "eco: $(ECO_RESULTS) is up to date with its inputs"; \
+	else \
+	  rm -f $(ECO_STAMP); \
+	  $(MAKE) --no-print-directory eco-round || exit 1; \
+	  echo "$$inputs" > $(ECO_STAMP); \
+	fi
+
 # The routed database, its constraints and parasitics seed the variant, and
 # the source variant stays as routed. The final report and the GDS then run as
 # for the base.
-eco: $(ECO_PREREQUISITE)
+eco-round:
 	mkdir -p $(ECO_RESULTS)
 	for file in 6_final.odb 6_final.sdc 6_final.spef; do \
 	  cp $(ECO_SOURCE)/$$file $(ECO_RESULTS)/$$file || exit 1; \

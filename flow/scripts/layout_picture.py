@@ -23,7 +23,7 @@ def main(arguments):
     if len(arguments) not in (2, 3):
         sys.exit("usage: layout_picture.py GDS PNG [WIDTH]")
     gds, png = arguments[0], arguments[1]
-    width = int(arguments[2]) if len(arguments) == 3 else 1600
+    width = int(arguments[2]) if len(arguments) == 3 else 1000
     if not os.path.isfile(gds):
         sys.exit(f"layout_picture: cannot read {gds}")
 
