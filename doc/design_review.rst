@@ -57,7 +57,10 @@ so.
        the flow's own, with buffers at the mean place of their loads, so it
        needs no corridor of its own.
      - floorplan check in CI (macro orientation passes from run 005);
-       global route overflow and congestion map at placement
+       global route overflow and congestion map at placement. Open: after
+       routing (run 007), 44 lane 1 pol Y and 127 lane 0 pol X registers
+       lie on the far side of their RAM, and nets between the two sides run
+       round the RAM's end (setup -2.55 ns); see the run's record
    * - DR-5
      - A pulse limit of 4.69 ns fails every clk_800 phase.
      - major

@@ -64,3 +64,21 @@ corner. A dash means that the stage was not reached.
      - -
      - -
      - -
+   * - 006
+     - 71e1dab, make signoff from a clean clone
+     - placement (failed: setup margin cleared)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 007
+     - fd740c2, make signoff from a clean clone
+     - routed, GDS, ECO (stopped before sign-off)
+     - -2.552 (slow corner alone); -2.257 after the ECO
+     - -48.2
+     - -0.226 slow, -0.209 fast
+     - 0
+     - 0 (router)
+     - 1,006,437 (global route)
