@@ -211,18 +211,21 @@ foreach net [$block getNets] {
         }
     }
     set wire [$net getWire]
-    if {$wire ne "NULL" && [overlaps [$wire getBBox] {*}$keepout]} {
+    # The wire's bounding box comes back as an optional that Tcl cannot
+    # read, so every shape of the wire is tested
+    if {$wire ne "NULL"} {
         set paths [odb::dbWirePathItr]
         set path  [odb::dbWirePath]
-        set shape [odb::dbShape]
+        set point [odb::dbWirePathShape]
         $paths begin $wire
         while {[$paths getNextPath $path]} {
-            while {[$paths getNextShape $shape]} {
-                set layer [$shape getTechLayer]
+            while {[$paths getNextShape $point]} {
+                set shape [$point cget -shape]
+                set layer [$point cget -layer]
                 if {[$shape isVia]} {
                     set layer [[$shape getTechVia] getBottomLayer]
                 }
-                if {[overlaps $shape {*}$keepout] && [$layer getName] in $kept_layers} {
+                if {$layer ne "NULL" && [overlaps $shape {*}$keepout] && [$layer getName] in $kept_layers} {
                     lappend shapes_inside "[$net getName] on [$layer getName]"
                 }
             }
@@ -514,10 +517,11 @@ foreach net [$block getNets] {
     }
     set paths [odb::dbWirePathItr]
     set path  [odb::dbWirePath]
-    set shape [odb::dbShape]
+    set point [odb::dbWirePathShape]
     $paths begin $wire
     while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $shape]} {
+        while {[$paths getNextShape $point]} {
+            set shape [$point cget -shape]
             if {![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers} {
                 lappend layer_misses "[$net getName] on [[$shape getTechLayer] getName]"
             }
