@@ -103,8 +103,9 @@ so.
        tree miss hold.
      - minor
      - Delay cells on those paths.
-     - hold in mode shift at the fast corner; run 003 still misses by
-       0.156 ns on 31 endpoints, listed as pending
+     - hold in mode shift at every corner (sign-off): in run 008 the paths
+       between the trees meet hold; shift mode's only hold misses are three
+       bf_data inputs (-0.112 ns fast), listed as pending
    * - DR-12
      - sg13g2_slgcp_1 is a cell not to use on the platform.
      - minor

@@ -140,6 +140,40 @@ each RAM's logic lies on the whole. The next step is a placement that keeps
 each polarization's registers on its RAM's pin side (an inclusive region
 per polarization, judged at placement first).
 
+ECO round on run 007
+--------------------
+
+The ECO (flow/eco.tcl) read the flow's extraction at both corners. Its
+setup repair only resized: with extracted parasitics the resizer builds no
+buffer tree (``RSZ-0075 makeBufferedNet failed``, on the detour nets among
+others). Slow or fast corner alone, the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Routed
+     - After the ECO
+   * - setup mode_a, slow
+     - -2.552 ns (TNS -48.2)
+     - -2.257 ns (TNS -17.5)
+   * - setup mode_b, slow
+     - -0.279 ns
+     - +0.017 ns
+   * - hold mode_a, slow / fast
+     - -0.226 / -0.209 ns (state RAM B_DIN pins)
+     - +0.028 / -0.147 ns (u_input_stage.beat_data from bf_data)
+   * - hold shift, slow / fast
+     - -0.226 / -0.209 ns
+     - -0.112 / -0.166 ns (link_data outputs, fixed in the flow SDC of
+       7a686c7, and beat_data)
+
+The round then ran a second time: ``make signoff`` calls make again for the
+sign-off run and for the own checks, each with the phony eco target as a
+prerequisite, and each repeated the 45-minute round. Run 007 was stopped
+there. Fix (5c0dd94): the round runs only when the content of its source
+database, its script or its margins changes.
+
 Placement experiment: one region per polarization
 -------------------------------------------------
 

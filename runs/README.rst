@@ -82,3 +82,13 @@ corner. A dash means that the stage was not reached.
      - 0
      - 0 (router)
      - 1,006,437 (global route)
+   * - 008
+     - 7a686c7, make signoff from a clean clone (ECO stamp and check fixes of
+       5c0dd94 and 1adeee4 brought in during the run)
+     - routed, ECO, GDS, views, sign-off in all modes, own checks
+     - -2.392 (sign-off)
+     - -20.71 (sign-off, 23 endpoints)
+     - -0.097 fast, -0.112 fast in shift (sign-off)
+     - 0
+     - 0 (router), 1 antenna
+     - 1,009,897 (global route)
