@@ -46,10 +46,21 @@ Flow
 Sign-off
 ========
 
-``signoff run`` (build/signoff, --record) passed design, bench, coverage,
-mutants, size, structure, placement, grid, parasitics, macros, corners,
-equiv, crossings, gatesim, constrained, exceptions, sdc, power, routing,
-rtl, ir and lvs. Its misses, each listed in signoff/pending:
+``signoff run`` (build/signoff, --record, 83 minutes, 69 of them DRC)
+passed design, bench, coverage, mutants, size, structure, placement, grid,
+parasitics, macros, corners, equiv, crossings, gatesim, constrained,
+exceptions, sdc, power (83.9 mW), routing, rtl, ir (0.11% VDD, 0.09% VSS),
+lvs, drc (density not checked by the run) and goals:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ishizuchi_ct (not signed off): 24 passed; failed: antenna, record; open: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+The record group failed only on the commit's stale pending row for
+runs/signoff.csv (``nothing fails under the pending row ishizuchi_ct:record:
+remove the row``); the figures were written, and are committed as
+runs/signoff.csv. The lock group was not applicable in that clone: signoff
+found no lock to compare with. Its misses, each now listed in signoff/pending:
 
 .. code-block:: text
 

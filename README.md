@@ -12,31 +12,43 @@ cells and eight SRAM macros, clocked at 106.67 MHz (mode_a) or 85.33 MHz
 
 ![placed layout](runs/layout.png)
 
-The design is **not signed off**. The first routed layout (run 003) passes
-sign-off's function, logic, layout, grid, IR, power and LVS checks, and misses
-setup and hold timing, the slew and capacitance limits, clock pin slew, the
-insertion delay and skew targets, and one floorplan item. DRC is clean. Each miss stands in signoff/pending
-with its figure. The table gives each target against the measured result and
-the run that gave it. The RTL is not frozen yet.
+The design is **not signed off**. Run 008, one `make signoff` from a clean
+clone of commit 7a686c7, built the routed GDS, one ECO round, the hand-off
+views and a full sign-off report in mode_a, mode_b and shift (runs/008_signoff.rst;
+two Makefile and check-script fixes were brought into the clone while it ran,
+as the record says). It passes sign-off's function, logic, equivalence,
+crossings, gate simulation, layout, grid, IR, power, routing, DRC and LVS checks,
+and misses setup (mode_a and mode_b), hold on three input ports, the slew,
+capacitance and fanout limits, three clock items and one antenna. The own
+clock tree check misses its insertion and skew limits. Each miss stands in
+signoff/pending with its figure and cause; most come from nets and clock
+branches that run round the end of a state RAM (runs/008_signoff.rst). The
+table gives each target against the measured result and the run that gave it.
+runs/signoff.csv holds the figures that `signoff run --record` wrote in run 008.
+
+**RTL freeze** is declared at commit 1b88eec. Later RTL changes need a reason
+from a report, a review finding or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained input rate (`sustained_beats_per_kcycle`) | at least 833 | 833.3 | signoff bench, run test=workload |
-| Bench, coverage, mutants | 12 runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass, pass, pass (one survivor) | signoff `--only bench,coverage,mutants`, doc/verification.rst |
+| Sustained input rate (`sustained_beats_per_kcycle`) | at least 833 | 833.3 | run 008, sign-off bench, run test=workload |
+| Bench, coverage, mutants | 12 runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass, pass, pass (one survivor) | run 008, sign-off; doc/verification.rst |
 | Rate switch: shortest core_clk phase | at least 4.6875 ns | 4.6875 ns | `make switch-sim`, 16 seeds |
 | Rate switch: switch time | at most 8 clk_640 cycles (93.75 ns) | 82.8 ns | `make switch-sim`, 16 seeds |
 | Cells at synthesis | plan corrected to about 54,000; ceiling 66,000 | 54,149 logic cells | run 001 |
-| Starting utilization | 53% | 53.0% (57.1% placed, 59.8% routed) | runs 002, 003 |
+| Starting utilization | 53% | 53.0% (58.1% after the tree, 58.3% routed) | run 008 |
 | Setup slack at placement | better than -0.47 ns (mode_a), -0.59 ns (mode_b) | -0.163 ns, +0.095 ns | run 002 |
-| Setup slack, routed, slow corner | at least 0 | mode_a -2.370 ns, mode_b -0.196 ns, shift +8.167 ns | run 003, sign-off |
-| Hold slack, routed | at least 0 | -0.257 ns slow, -0.157 ns fast | run 003, sign-off |
-| Core tree insertion, skew (mode_a, slow) | at most 2.7 ns, 0.6 ns | 4.322 ns, 0.703 ns | run 003, `make check-clock-tree` |
-| Static IR drop | at most 3% per rail | 0.10% VDD, 0.09% VSS | run 003, sign-off |
-| Power (workload) | none | 100.9 mW | run 003, sign-off |
-| Router violations, antennas, LVS | none | 0, 0, clean | run 003, sign-off |
-| Scan shift through 8 chains | all chains shift | 8 of 8 (144 and 943 or 944 flops) | `tests/scan/run.sh` on run 003 |
-| TopMetal2 spacing (TM2.bR) | no gap under 5 um beside a line over 5 um wide | 0 (no line over 5 um) | `make check-tm2` on run 003 |
-| DRC (kit deck, no waiver) | clean | clean (density not checked by the run) | run 003, sign-off |
+| Setup slack, routed, slow corner | at least 0 | mode_a -2.392 ns, mode_b -0.118 ns, shift +8.168 ns | run 008, sign-off |
+| Hold slack, routed | at least 0 | -0.097 ns fast, -0.054 ns typical, -0.112 ns fast in shift (3 bf_data inputs) | run 008, sign-off |
+| Core tree insertion, skew (slow) | at most 2.7 ns, 0.6 ns | 2.929 ns, 1.057 ns (mode_a) | run 008, `make check-clock-tree` |
+| Link tree insertion, skew (slow) | at most 2.7 ns, 0.6 ns | 1.120 ns, 0.085 ns (mode_a) | run 008, `make check-clock-tree` |
+| Static IR drop | at most 3% per rail | 0.11% VDD, 0.09% VSS | run 008, sign-off |
+| Router violations, LVS | none | 0, clean | run 008, sign-off |
+| Antenna | none | 1 clock net at ratio 532 (limit 200) | run 008, sign-off |
+| Scan shift through 8 chains | all chains shift | 8 of 8 (152 on the link tree, 947 or 948 on the core tree) | `tests/scan/run.sh` on run 008 |
+| TopMetal2 spacing (TM2.bR) | no gap under 5 um beside a line over 5 um wide | 0 (no line over 5 um) | `make check-tm2` on run 008 |
+| DRC (kit deck, no waiver) | clean | clean (density not checked by the run) | run 008, sign-off |
+| Power (workload) | none | 83.9 mW | run 008, sign-off |
 
 The block is flat, so there is no hierarchy to time flat.
 
@@ -58,7 +70,9 @@ signed off.
 | `make model` | the two Murphi models (not in CI) |
 | `make switch-sim`, `make fourstate-sim` | the rate-switch and four-state simulations |
 | `make check-clock-tree`, `make check-tm2` | own checks of insertion, skew and clock slew, and of TopMetal2 spacing |
-| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC under build/views |
+| `make eco` | one ECO round on the routed database (flow/eco.tcl), as the variant eco; it runs again only when its inputs change |
+| `make views` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC of the signed-off layout under build/views |
+| `make picture` | a picture of the signed-off GDS (build/views/layout.png), committed as runs/layout.png |
 | `make signoff` | the whole flow from a clean checkout to GDS, `signoff run`, and the own checks |
 
 build/ is not part of the repository. Every result is rebuilt from the
