@@ -79,8 +79,28 @@ found no lock to compare with. Its misses, each now listed in signoff/pending:
 The worst path of each mode and check is in runs/008_worst_paths.txt
 (flow/scripts/worst_paths.py on the run's sign-off reports).
 
-Own clock tree check (make check-clock-tree)
-============================================
+Own checks
+==========
+
+``make own-checks`` in the same run (the make ended at 18:21, 4 h 20 min
+after it started, with 8 threads and another run beside it for the first
+hour):
+
+.. code-block:: text
+
+   switch: 19 passed, 0 failed                  (rate switch, 16 seeds and 3 faults)
+   fourstate: 2 passed, 0 failed
+   scan: 11 passed, 0 failed, 260 s             (8 chains: 152 on the link tree, 947 or 948 on the core tree; broken chain caught)
+   check_tm2_spacing: 0 gaps under 5.0 um beside a line wider than 5.0 um over more than 50.0 um  PASS
+   PASS  utilization        start 52.9% (target 53% +/- 1, flow setting 53.0%), placed 58.4%
+   PASS  keep-out routing   unblocked layers: none; Metal1 to Metal5 shapes inside: 0
+   PASS  macro orientation  8 macros, R0 or MX with the pin edge toward their logic; misses: 0
+   PASS  scan chains        8 of 8 stitched (flow setting 8), 6787 of 6787 scan registers on them; misses: 0
+   FLOORPLAN CHECK PASSED
+   check-clock-tree: 6 of 6 runs failed
+
+Clock tree check
+----------------
 
 .. code-block:: text
 

@@ -36,7 +36,7 @@ from a report, a review finding or a failing test.
 | Rate switch: shortest core_clk phase | at least 4.6875 ns | 4.6875 ns | `make switch-sim`, 16 seeds |
 | Rate switch: switch time | at most 8 clk_640 cycles (93.75 ns) | 82.8 ns | `make switch-sim`, 16 seeds |
 | Cells at synthesis | plan corrected to about 54,000; ceiling 66,000 | 54,149 logic cells | run 001 |
-| Starting utilization | 53% | 53.0% (58.1% after the tree, 58.3% routed) | run 008 |
+| Starting utilization | 53% | 52.9% at the floorplan, 58.4% on the final layout | run 008, floorplan check |
 | Setup slack at placement | better than -0.47 ns (mode_a), -0.59 ns (mode_b) | -0.163 ns, +0.095 ns | run 002 |
 | Setup slack, routed, slow corner | at least 0 | mode_a -2.392 ns, mode_b -0.118 ns, shift +8.168 ns | run 008, sign-off |
 | Hold slack, routed | at least 0 | -0.097 ns fast, -0.054 ns typical, -0.112 ns fast in shift (3 bf_data inputs) | run 008, sign-off |
