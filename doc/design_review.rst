@@ -86,8 +86,9 @@ so.
      - major
      - Reset synchronizers out of scan, and a test_mode bypass of each
        domain's reset.
-     - scan shift simulation through every chain, which passes on run 003
-       with patterns of zeros and ones
+     - scan shift simulation through every chain, which passes on run 008
+       with patterns of zeros and ones; sign-off crossings passes with the
+       synchronizers out of the chains
    * - DR-9
      - An odd bf_channel overwrites another pair's word.
      - minor
