@@ -188,7 +188,17 @@ set scan_edge [at_mean_arrival scan_clk]
 # Beamformer, west edge
 set beamformer_inputs [get_ports {bf_data[*] bf_channel[*] bf_sample[*] bf_cfg bf_valid}]
 set_input_delay  {*}$core_edge -max 4.2  $beamformer_inputs
-set_input_delay  {*}$core_edge -min 0.0  $beamformer_inputs
+# The hold budget here is 0.15 ns earlier than the mode files' 0.0. This
+# session loads both corners, and the generated core_clk then takes the slow
+# corner's latency up to the mux at the fast corner too, so the budget's
+# reference moves. Sign-off, one corner at a time, read these inputs' hold
+# 0.16 ns worse than the flow's last repair did (the record of run 008).
+set_input_delay  {*}$core_edge -min -0.15 $beamformer_inputs
+# Shift mode times the same inputs against scan_clk's mean arrival
+# (shift.sdc), which comes earlier than core_clk's; the same budget here lets
+# hold repair see them.
+set_input_delay  {*}$scan_edge -max 20.0 -add_delay $beamformer_inputs
+set_input_delay  {*}$scan_edge -min -0.15 -add_delay $beamformer_inputs
 
 # Link, east edge
 set link_outputs [get_ports {link_data[*] link_valid link_last}]

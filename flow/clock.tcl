@@ -34,9 +34,42 @@ if { ![info exists ::clock_roots_placed] } {
   # takes Metal4's resistance, a quarter of the platform's clock estimate.
   set_wire_rc -clock -layer Metal4
 
-  # Core tree of the project's own; the tree builder makes the link tree alone
+  # Core tree of the project's own; the tree builder makes the link tree
+  # alone. The tree parts its groups at the lanes' pol Y state RAMs, between
+  # each lane gap and the band.
+  source $::env(FLOW_DIR)/setup.tcl
   source $::env(FLOW_DIR)/clock_tree.tcl
+  set clock_tree::walls {}
+  foreach lane {0 1} {
+    set wall [[find_macro $::floorplan(state_ram_master) "*lane_${lane}*ram_y*"] getBBox]
+    lappend clock_tree::walls [list [lane_gap_box $lane] \
+      [list [$wall xMin] [$wall yMin] [$wall xMax] [$wall yMax]]]
+  }
   clock_tree::build_core u_core_test_mux.u_cell
+
+  # Each source clock drives its leg of clock_select: the leg's gate, and the
+  # registers that pass the token and release the leg. The registers get a
+  # buffer of their own, so that no register hangs on a port, and the port
+  # drives two loads (Liberty's fanout limit is 8). The gate stays on the
+  # port, ahead of the whole core tree.
+  foreach port_name {clk_800 clk_640} {
+    set port_net  [[$block findBTerm $port_name] getNet]
+    set registers {}
+    foreach load [clock_tree::loads_of $port_net] {
+      if { ![clock_tree::gate_of $load] } {
+        lappend registers $load
+      }
+    }
+    if { [llength $registers] == 0 } {
+      utl::error FLW 916 "$port_name drives no clock_select register"
+    }
+    lassign [clock_tree::mean_place $registers] x y
+    set leg_net [clock_tree::add_buffer $port_net $x $y clock_leg_${port_name} $clock_tree::leaf_master]
+    foreach load $registers {
+      clock_tree::move_load [lindex $load 0] $leg_net
+    }
+    utl::info FLW 917 "$port_name: [llength $registers] clock_select registers behind a buffer"
+  }
 
   set link_net [[$link_mux findITerm X] getNet]
   set ::env(CTS_ARGS) [list \

@@ -26,6 +26,9 @@ namespace eval clock_tree {
   variable tree_levels   5
   variable count         0
   variable top_split     3
+  # Walls: each lane's gap, and the pol Y RAM between it and the band, as
+  # {gap_box wall_box} in database units (set by the caller)
+  variable walls         {}
 }
 
 # ------------------------------------------------------------------------------
@@ -56,9 +59,61 @@ proc clock_tree::mean_place { loads } {
   return [list [expr { round($x / $count) }] [expr { round($y / $count) }]]
 }
 
-# Split loads into a number of groups of near equal size, halving along the
-# longer side of their box each time
+# The side of a wall that a load lies on: the index of the lane gap that
+# holds it, or -1 outside every gap
+proc clock_tree::side_of { load } {
+  variable walls
+  set x [lindex $load 1]
+  set y [lindex $load 2]
+  set index 0
+  foreach wall $walls {
+    lassign [lindex $wall 0] x0 y0 x1 y1
+    if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } {
+      return $index
+    }
+    incr index
+  }
+  return -1
+}
+
+# Split loads into a number of groups of near equal size. Loads on both
+# sides of a state RAM are first parted by side, with groups in proportion
+# and at least one a side, so that no group's buffer sits over a RAM with
+# wires round its end to the far side. Each side is then split by halving
+# along the longer side of its box each time.
 proc clock_tree::split_loads { loads groups } {
+  if { $groups <= 1 } {
+    return [list $loads]
+  }
+  set sides [dict create]
+  foreach load $loads {
+    dict lappend sides [side_of $load] $load
+  }
+  if { [dict size $sides] > 1 && [dict size $sides] <= $groups } {
+    set result {}
+    set left_groups $groups
+    set left_loads  [llength $loads]
+    set keys [lsort -integer [dict keys $sides]]
+    foreach key $keys {
+      set side_loads [dict get $sides $key]
+      set count [llength $side_loads]
+      set others [expr { [llength $keys] - [lsearch -exact $keys $key] - 1 }]
+      if { $others == 0 } {
+        set side_groups $left_groups
+      } else {
+        set side_groups [expr { round($left_groups * double($count) / $left_loads) }]
+        set side_groups [expr { max(1, min($side_groups, $left_groups - $others)) }]
+      }
+      set result [concat $result [split_geometric $side_loads $side_groups]]
+      incr left_groups -$side_groups
+      incr left_loads  -$count
+    }
+    return $result
+  }
+  return [split_geometric $loads $groups]
+}
+
+proc clock_tree::split_geometric { loads groups } {
   if { $groups <= 1 } {
     return [list $loads]
   }
@@ -72,8 +127,8 @@ proc clock_tree::split_loads { loads groups } {
   set first_groups [expr { $groups / 2 }]
   set cut          [expr { round([llength $loads] * double($first_groups) / $groups) }]
   return [concat \
-    [split_loads [lrange $sorted 0 [expr { $cut - 1 }]] $first_groups] \
-    [split_loads [lrange $sorted $cut end] [expr { $groups - $first_groups }]]]
+    [split_geometric [lrange $sorted 0 [expr { $cut - 1 }]] $first_groups] \
+    [split_geometric [lrange $sorted $cut end] [expr { $groups - $first_groups }]]]
 }
 
 # ------------------------------------------------------------------------------
@@ -157,6 +212,25 @@ proc clock_tree::gate_of { load } {
 
 # Loads below a clock gate get their own levels: one buffer beside the gate,
 # then enough levels to reach the gate's registers
+# The east end of the wall that a set of loads lies on both sides of, or ""
+proc clock_tree::mouth_of { loads } {
+  variable walls
+  set sides [dict create]
+  foreach load $loads {
+    dict set sides [side_of $load] 1
+  }
+  if { [dict size $sides] < 2 } {
+    return ""
+  }
+  foreach key [dict keys $sides] {
+    if { $key >= 0 } {
+      lassign [lindex $walls $key 1] x0 y0 x1 y1
+      return [list [expr { $x1 + [ord::microns_to_dbu 20.0] }] [expr { ($y0 + $y1) / 2 }]]
+    }
+  }
+  return ""
+}
+
 proc clock_tree::build_gated { gate_load levels } {
   set gate  [[lindex $gate_load 0] getInst]
   set net   [[$gate findITerm GCLK] getNet]
@@ -166,8 +240,15 @@ proc clock_tree::build_gated { gate_load levels } {
   }
 
   # The gate moves to the mean place of its registers, so that the long wire
-  # lies ahead of it, where every branch has one
+  # lies ahead of it, where every branch has one. A gate with registers on
+  # both sides of a lane's pol Y RAM goes to the RAM's east end instead,
+  # where the routes to the gap and to the band part, as the mean place lies
+  # over the RAM.
   lassign [mean_place $loads] x y
+  set mouth [mouth_of $loads]
+  if { $mouth ne "" } {
+    lassign $mouth x y
+  }
   $gate setLocation [expr { $x - [[$gate getMaster] getWidth] }] $y
   set box      [$gate getBBox]
   set gate_net [add_buffer $net [$box xMax] [$box yMin] clock_gate_buffer]

@@ -17,6 +17,12 @@ ECO_SPEF_FAST ?= $(ECO_RESULTS)/6_final.spef
 ECO_SLEW_MARGIN ?= 40
 ECO_CAP_MARGIN  ?= 20
 
+# A net whose driver's slew at the slow corner is over ECO_DRIVE_SLEW (ns)
+# gets an ECO_DRIVE_CELL beside its driver. Run 008's routed layout had 424
+# such nets over 0.8 ns, 265 over 1.0 and 42 over Liberty's 2.5.
+ECO_DRIVE_CELL ?= sg13g2_buf_8
+ECO_DRIVE_SLEW ?= 0.8
+
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) \
            FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
@@ -26,14 +32,15 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The ECO's source is the routed base; a later round names its own source
 ECO_PREREQUISITE = $(if $(filter base,$(ECO_SOURCE_VARIANT)),final,)
 
-# The round's inputs by content: the source database, the ECO script and the
-# margins. Sign-off, views and own checks each name eco as a prerequisite,
-# in makes of their own, so the round runs again only when these change.
+# The round's inputs by content: the source database, the ECO script, the
+# margins and the slow-net buffer. Sign-off, views and own checks each name
+# eco as a prerequisite, in makes of their own, so the round runs again only
+# when these change.
 ECO_STAMP = $(ECO_RESULTS)/eco_inputs.txt
 
 eco: $(ECO_PREREQUISITE)
 	@mkdir -p $(ECO_RESULTS)
-	@inputs="$$(cat $(ECO_SOURCE)/6_final.odb flow/eco.tcl flow/eco.mk | sha1sum | cut -c1-40) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN)"; \
+	@inputs="$$(cat $(ECO_SOURCE)/6_final.odb flow/eco.tcl flow/eco.mk | sha1sum | cut -c1-40) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_DRIVE_CELL) $(ECO_DRIVE_SLEW)"; \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_STAMP) 2>/dev/null)" = "$$inputs" ]; then \
 	  echo "eco: $(ECO_RESULTS) is up to date with its inputs"; \
 	else \
@@ -52,7 +59,8 @@ eco-round:
 	done
 	$(ECO_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
-	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN)
+	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	  ECO_DRIVE_CELL=$(ECO_DRIVE_CELL) ECO_DRIVE_SLEW=$(ECO_DRIVE_SLEW)
 	$(ECO_ORFS) do-6_report
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-gds

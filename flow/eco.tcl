@@ -86,6 +86,58 @@ puts "delay cells on hold endpoints: $delay_count"
 report_worst_slack -max
 report_worst_slack -min
 
+# Slow routed nets
+#
+# With extracted parasitics the resizer buffers no net (RSZ-0075 above), so
+# a weak cell that drives a long route keeps it: in run 008 an xor2_1 drove
+# 0.30 pF round a state RAM at a slew of 3.8 ns and took 2.9 ns of the worst
+# setup path. Every signal net whose driver's slew at the slow corner is over
+# the threshold gets a strong buffer beside its driver, which takes over all
+# of its loads; legalization and the router then place and route it. This
+# edit comes after the timing repairs: until the router has run, the timer
+# keeps the old net's extracted load on the driver, and the repairs would
+# answer that.
+set drive_master    [[ord::get_db] findMaster $::env(ECO_DRIVE_CELL)]
+set drive_threshold $::env(ECO_DRIVE_SLEW)
+set drive_count     0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 } {
+    continue
+  }
+  set driver ""
+  set loads  {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } elseif { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { $driver eq "" || [llength $loads] == 0 } {
+    continue
+  }
+  set driver_inst [$driver getInst]
+  set pin [get_pins -quiet "[$driver_inst getName]/[[$driver getMTerm] getName]"]
+  if { $pin eq "" } {
+    utl::error FLW 931 "no timing pin for [$driver_inst getName]/[[$driver getMTerm] getName]"
+  }
+  if { [get_property $pin slew_max] <= $drive_threshold } {
+    continue
+  }
+  incr drive_count
+  set buffer [odb::dbInst_create $block $drive_master "eco_drive_$drive_count"]
+  $buffer setLocation {*}[$driver_inst getLocation]
+  $buffer setPlacementStatus PLACED
+  set driven [odb::dbNet_create $block "eco_drive_net_$drive_count"]
+  foreach load $loads {
+    $load disconnect
+    $load connect $driven
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $driven
+}
+puts "strong buffers on slow nets: $drive_count (driver slew over $drive_threshold ns)"
+
 # ------------------------------------------------------------------------------
 # Legalization of new and resized cells
 # ------------------------------------------------------------------------------

@@ -63,6 +63,25 @@ proc keepout_box { } {
   return [list [expr { $x1 - $::floorplan(keepout) }] [expr { $y1 - $::floorplan(keepout) }] $x1 $y1]
 }
 
+# The lane gap between a lane's two state RAMs, out to the halo beyond their
+# east ends, in database units
+proc lane_gap_box { lane } {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set halo  [dbu $::floorplan(halo)]
+  set ram_x [[find_macro $::floorplan(state_ram_master) "*lane_${lane}*ram_x*"] getBBox]
+  set ram_y [[find_macro $::floorplan(state_ram_master) "*lane_${lane}*ram_y*"] getBBox]
+  if { [$ram_x yMin] < [$ram_y yMin] } {
+    set y0 [expr { [$ram_x yMax] + $halo }]
+    set y1 [expr { [$ram_y yMin] - $halo }]
+  } else {
+    set y0 [expr { [$ram_y yMax] + $halo }]
+    set y1 [expr { [$ram_x yMin] - $halo }]
+  }
+  set x1 [expr { max([$ram_x xMax], [$ram_y xMax]) + $halo }]
+  return [list [$core xMin] $y0 $x1 $y1]
+}
+
 # Logic cells and area without buffers, ties, fill and antenna diodes
 proc count_cells { } {
   set skipped {^sg13g2_(buf|tiehi|tielo|fill|decap|antennanp)}
