@@ -47,13 +47,29 @@ if { ![info exists ::clock_roots_placed] } {
   }
   clock_tree::build_core u_core_test_mux.u_cell
 
+  # Each clock port that meets logic gets a buffer beside it, as sign-off
+  # wants a buffer or pad at each switching port (run 009: clk_640, clk_800
+  # and scan_clk met a clock gate or a test mux directly).
+  foreach port_name {clk_800 clk_640 scan_clk} {
+    set bterm    [$block findBTerm $port_name]
+    set port_net [$bterm getNet]
+    set loads    [clock_tree::loads_of $port_net]
+    set pin_box  [$bterm getBBox]
+    set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+    set y [expr { max([$pin_box yMax], [$core yMin]) }]
+    set source_net($port_name) [clock_tree::add_buffer $port_net $x $y clock_port_${port_name}]
+    foreach load $loads {
+      clock_tree::move_load [lindex $load 0] $source_net($port_name)
+    }
+  }
+
   # Each source clock drives its leg of clock_select: the leg's gate, and the
   # registers that pass the token and release the leg. The registers get a
-  # buffer of their own, so that no register hangs on a port, and the port
-  # drives two loads (Liberty's fanout limit is 8). The gate stays on the
-  # port, ahead of the whole core tree.
+  # buffer of their own, so that no register hangs on the port's buffer, and
+  # that buffer drives two loads (Liberty's fanout limit is 8). The gate stays
+  # on it, ahead of the whole core tree.
   foreach port_name {clk_800 clk_640} {
-    set port_net  [[$block findBTerm $port_name] getNet]
+    set port_net  $source_net($port_name)
     set registers {}
     foreach load [clock_tree::loads_of $port_net] {
       if { ![clock_tree::gate_of $load] } {

@@ -29,6 +29,11 @@ namespace eval clock_tree {
   # Walls: each lane's gap, and the pol Y RAM between it and the band, as
   # {gap_box wall_box} in database units (set by the caller)
   variable walls         {}
+  # Groups part by side of a wall only below a lane gate (build_gated). In
+  # the free registers' tree the few that lie in a gap got a group of their
+  # own, whose light buffers clocked them 0.3 ns before the rest (the core
+  # tree's earliest sinks, u_input_stage.beat_data, in run 011).
+  variable part_sides    0
 }
 
 # ------------------------------------------------------------------------------
@@ -82,8 +87,12 @@ proc clock_tree::side_of { load } {
 # wires round its end to the far side. Each side is then split by halving
 # along the longer side of its box each time.
 proc clock_tree::split_loads { loads groups } {
+  variable part_sides
   if { $groups <= 1 } {
     return [list $loads]
+  }
+  if { !$part_sides } {
+    return [split_geometric $loads $groups]
   }
   set sides [dict create]
   foreach load $loads {
@@ -252,7 +261,9 @@ proc clock_tree::build_gated { gate_load levels } {
   $gate setLocation [expr { $x - [[$gate getMaster] getWidth] }] $y
   set box      [$gate getBBox]
   set gate_net [add_buffer $net [$box xMax] [$box yMin] clock_gate_buffer]
+  set clock_tree::part_sides 1
   build_levels $gate_net $loads $levels clock_tree_gated
+  set clock_tree::part_sides 0
 }
 
 proc clock_tree::build_core { mux_name } {
