@@ -330,13 +330,15 @@ counting as one level: five levels to the free registers and macros, and
 gate, gate buffer and three levels to each lane's registers. Every net has
 at most eight loads, and each net's loads are split into groups of near
 equal size by halving along the longer side of their box, with the next
-buffer at the group's mean place. Loads that lie both inside a lane gap and
-beyond it are first parted by side, so that no group buffer sits over a
-state RAM with wires round its end to the far side. Each clock gate moves
+buffer at the group's mean place. Below each lane gate, loads that lie both
+inside the lane gap and beyond it are first parted by side, so that no group
+buffer sits over a state RAM with wires round its end to the far side. Each clock gate moves
 to the mean place of its registers, and a lane gate with registers on both
 sides of its pol Y RAM to that RAM's east end, where the routes to the gap
-and to the band part. clk_800 and clk_640 each drive their clock gate in
-clock_select directly and the leg's registers through one buffer. Clock nets
+and to the band part. Each clock port that meets logic (clk_800, clk_640,
+scan_clk) drives one buffer beside it; the buffers of clk_800 and clk_640
+drive their clock gate in clock_select and, through one more buffer, the
+leg's registers. Clock nets
 route on Metal4 and Metal5. The tree builder makes the link tree, which has
 150 sinks.
 
