@@ -2,8 +2,14 @@
 # eco.tcl    Timing and electrical ECO on the routed database
 # ==============================================================================
 
+# The design without the SDC that the flow wrote: re-reading the flow's SDC
+# over it, with the tree of 0f56998, crashed the timer (signal 11 in
+# ArrivalVisitor::enqueueRefPinInputDelays, run 011), as the written SDC
+# names its reference pins in a form that reads back as a module pin.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $::env(NUM_CORES)
 
 set block [ord::get_db_block]
@@ -58,6 +64,70 @@ set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
 set ::env(CAP_MARGIN)  $::env(ECO_CAP_MARGIN)
 repair_design_helper
 
+# Slow routed nets
+#
+# With extracted parasitics the resizer buffers no net (RSZ-0075 above), so
+# a weak cell that drives a long route keeps it: in run 008 an xor2_1 drove
+# 0.30 pF round a state RAM at a slew of 3.8 ns and took 2.9 ns of the worst
+# setup path. Every signal net whose driver's slew at the slow corner is over
+# the threshold gets a strong buffer beside its driver: the driver moves to
+# a new short net into the buffer, and the buffer drives the old net and its
+# route. The timer drops the old net's extracted network once its driver
+# pin has gone, so the net carries the wire capacitance of its pins' box
+# (the layers' mean) until the router has run, and the repairs below see
+# the buffer's effect, hold above all (run 011's first try put the buffers
+# after the repairs; the faster nets then missed hold at SRAM address pins).
+set drive_master    [[ord::get_db] findMaster $::env(ECO_DRIVE_CELL)]
+set drive_threshold $::env(ECO_DRIVE_SLEW)
+set wire_cap_per_um 1.73072e-4
+set drive_count     0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 } {
+    continue
+  }
+  set driver ""
+  set loads  {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } elseif { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { $driver eq "" || [llength $loads] == 0 } {
+    continue
+  }
+  set driver_inst [$driver getInst]
+  set pin [get_pins -quiet "[$driver_inst getName]/[[$driver getMTerm] getName]"]
+  if { $pin eq "" } {
+    utl::error FLW 931 "no timing pin for [$driver_inst getName]/[[$driver getMTerm] getName]"
+  }
+  if { [get_property $pin slew_max] <= $drive_threshold } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  set box_um [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) \
+                     / double([$block getDbUnitsPerMicron]) }]
+  incr drive_count
+  set buffer [odb::dbInst_create $block $drive_master "eco_drive_$drive_count"]
+  $buffer setLocation {*}[$driver_inst getLocation]
+  $buffer setPlacementStatus PLACED
+  set feed [odb::dbNet_create $block "eco_drive_net_$drive_count"]
+  $driver disconnect
+  $driver connect $feed
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $net
+  set_load [expr { $box_um * $wire_cap_per_um }] [get_nets [$net getName]]
+}
+puts "strong buffers on slow nets: $drive_count (driver slew over $drive_threshold ns)"
+
 # Setup, then hold at both corners, with delay cells allowed
 repair_timing_helper -setup
 repair_timing_helper -hold
@@ -85,58 +155,6 @@ puts "delay cells on hold endpoints: $delay_count"
 
 report_worst_slack -max
 report_worst_slack -min
-
-# Slow routed nets
-#
-# With extracted parasitics the resizer buffers no net (RSZ-0075 above), so
-# a weak cell that drives a long route keeps it: in run 008 an xor2_1 drove
-# 0.30 pF round a state RAM at a slew of 3.8 ns and took 2.9 ns of the worst
-# setup path. Every signal net whose driver's slew at the slow corner is over
-# the threshold gets a strong buffer beside its driver, which takes over all
-# of its loads; legalization and the router then place and route it. This
-# edit comes after the timing repairs: until the router has run, the timer
-# keeps the old net's extracted load on the driver, and the repairs would
-# answer that.
-set drive_master    [[ord::get_db] findMaster $::env(ECO_DRIVE_CELL)]
-set drive_threshold $::env(ECO_DRIVE_SLEW)
-set drive_count     0
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 } {
-    continue
-  }
-  set driver ""
-  set loads  {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver $iterm
-    } elseif { [$iterm isInputSignal] } {
-      lappend loads $iterm
-    }
-  }
-  if { $driver eq "" || [llength $loads] == 0 } {
-    continue
-  }
-  set driver_inst [$driver getInst]
-  set pin [get_pins -quiet "[$driver_inst getName]/[[$driver getMTerm] getName]"]
-  if { $pin eq "" } {
-    utl::error FLW 931 "no timing pin for [$driver_inst getName]/[[$driver getMTerm] getName]"
-  }
-  if { [get_property $pin slew_max] <= $drive_threshold } {
-    continue
-  }
-  incr drive_count
-  set buffer [odb::dbInst_create $block $drive_master "eco_drive_$drive_count"]
-  $buffer setLocation {*}[$driver_inst getLocation]
-  $buffer setPlacementStatus PLACED
-  set driven [odb::dbNet_create $block "eco_drive_net_$drive_count"]
-  foreach load $loads {
-    $load disconnect
-    $load connect $driven
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $driven
-}
-puts "strong buffers on slow nets: $drive_count (driver slew over $drive_threshold ns)"
 
 # ------------------------------------------------------------------------------
 # Legalization of new and resized cells
