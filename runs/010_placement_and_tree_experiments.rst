@@ -95,10 +95,16 @@ the scan stitch and the main one) used it; 6,527 of 6,761 and 6,474 of
      - -4.467 (146 endpoints)
      - -2.405 (145 endpoints)
      - -4.968 (586 endpoints)
-   * - global route, setup after repair (margin 0.4 ns)
+   * - global route, setup WNS in the setup repair's last line (its own
+       column, which counts the 0.4 ns margin)
      - +0.020 (7 endpoints under the margin)
      - +0.378 (2)
      - +0.390 (1)
+   * - global route, setup / hold WNS at the end of the stage (stage
+       summary, slow setup, fast hold)
+     - -0.414 / +0.050
+     - -0.123 / -0.148
+     - (stopped during the hold repair)
    * - signal nets between a lane gap and the far side of its pol Y RAM, lane 0 / 1
      - 126 / 138
      - 126 / 136
@@ -120,13 +126,13 @@ pol Y RAM, west of its east end.
 The fenced placement did not cut the signal nets that cross a RAM: they are
 the pol X update's own inputs and outputs, to the input stage and the
 requantizers in the band, and leave the gap through its mouth whatever the
-members' places. Its slack at global routing equals that of the unfenced
-placement with the new tree. The fences were therefore not taken into the
+members' places. Its slack after the setup repair at global routing equals that of the
+unfenced placement with the new tree. The fences were therefore not taken into the
 flow; their scripts are kept in flow/experiments/fences (not called by the
 flow) with the hooks they need.
 
 The tree parted at the RAMs (commit 0f56998) took the clock nets that cross
-a RAM from 8 and 19 to 3 and 6, and the setup slack at global routing from
-+0.020 to +0.378 ns on the same placement. It is in the flow, with the
+a RAM from 8 and 19 to 3 and 6, and the setup slack at the end of global
+routing from -0.414 to -0.123 ns on the same placement. It is in the flow, with the
 clock leg buffers, the beamformer inputs' hold budget and the ECO's buffers
 on slow nets; run 011 is its make signoff.

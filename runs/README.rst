@@ -92,3 +92,21 @@ corner. A dash means that the stage was not reached.
      - 0
      - 0 (router), 1 antenna
      - 1,009,897 (global route)
+   * - 009
+     - ac2ff79, make signoff from a clean clone, unmodified
+     - routed, ECO, GDS, views, sign-off in all modes, own checks
+     - -2.392 (sign-off)
+     - -20.71 (sign-off, 23 endpoints)
+     - -0.097 fast, -0.112 fast in shift (sign-off)
+     - 0
+     - 0 (router), 1 antenna
+     - 1,009,897 (global route)
+   * - 010
+     - experiments on run 008's floorplan (fences, tree parted at RAMs)
+     - placement, clock tree, global route
+     - +0.390 at global route (flow's view, margin 0.4)
+     - -
+     - -
+     - 0
+     - -
+     - -

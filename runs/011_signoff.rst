@@ -1,0 +1,93 @@
+=====================================================================
+Run 011: make signoff of 0f56998, stopped in its ECO, resumed at 2f505c5
+=====================================================================
+
+Commit 0f56998 (the core tree parted at the state RAMs, clock_select leg
+buffers, the beamformer inputs' hold budget in the flow SDC, buffers on
+slow routed nets in the ECO), ``make signoff NUM_CORES=8`` in a fresh clone
+with an empty build folder, started at 20:18 beside run 009.
+
+Flow
+====
+
+Placement equals run 008's (the flow's inputs up to placement are
+unchanged). From the clock tree on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 008/009
+     - Run 011
+   * - clock tree, setup / hold slow (flow's view)
+     - +0.403 / +0.068
+     - +0.440 / +0.078
+   * - global route, setup slow / hold fast (stage summary)
+     - -0.414 / +0.050
+     - -0.123 / -0.148 (1 endpoint)
+   * - detailed route
+     - 0 violations, 46 min
+     - 0 violations, 56 min (beside run 009)
+   * - core tree on the routed database, mode_a slow (own check, extracted)
+     - insertion 2.929 ns, skew 1.057 ns
+     - insertion 2.479 ns, skew 0.939 ns
+   * - clock nets between a lane gap and the far side of its pol Y RAM
+     - 8 / 19
+     - 3 / 6
+
+The insertion delay now meets its 2.7 ns limit. The skew is still over
+0.6 ns, for a new reason: the earliest sink is u_input_stage.beat_data[79]
+at 1.540 ns, one of the few free registers that lie inside a lane gap. The
+tree's side parting gave them a group of their own, whose lightly loaded
+buffers clock them 0.3 ns before the rest (latest: lane 1 pol Y
+ram_state[21] at 2.479 ns). Commit 0450888 parts by side only below the
+lane gates: at the tree stage on run 008's placement that gives 2.503 ns
+insertion and 0.460 ns skew (Metal4 clock estimate), against 2.434 ns and
+0.843 ns for this run's tree; it has not been through a routed run.
+
+ECO crash and resumption
+========================
+
+The ECO round stopped at its start:
+
+.. code-block:: text
+
+   read_sdc build/flow/results/ihp-sg13g2/ishizuchi_ct/eco/6_final.sdc
+   [INFO ORD-0030] Using 8 thread(s).
+   Signal 11 received
+    2# odb::dbModITerm::getParent() const
+    3# sta::dbNetwork::direction(sta::Pin const*) const
+    5# sta::ArrivalVisitor::enqueueRefPinInputDelays(sta::Pin const*, sta::Sdc const*)
+
+The ECO loaded the SDC that the flow had written, whose input budgets now
+name u_async_fifo.storage[2].data[94]$_DFF_P_/CLK as reference pin (the
+register nearest the new tree's mean arrival), and read the flow's SDC over
+it; the timer then crashed on the written reference pin, which reads back as
+a module pin. Commit 2f505c5 loads the routed database without the written
+SDC, and moves the slow-net buffers ahead of the timing repairs (see below).
+Its eco.tcl was brought into this run's clone, and ``make signoff
+NUM_CORES=16`` resumed at 23:09 from the routed database, which make found
+up to date: the layout up to detailed routing is 0f56998's, the ECO, views,
+sign-off and own checks are 2f505c5's. Like run 008, this run is therefore
+not the make signoff of one unmodified commit; run 009 is.
+
+Slow-net buffers: the ECO test
+==============================
+
+Before the resumption, 0f56998's ECO (buffers after the repairs) was tried
+on run 009's routed database in a separate build (4 threads). It buffered
+406 nets whose driver slew was over 0.8 ns and routed clean (0 violations,
+61 antenna violations left for one repair round). Single-corner timing of
+the result with its own extraction, mode_a, slow corner:
+
+.. code-block:: text
+
+   WNS setup -0.107 ns   u_lane_1.u_state_update_y.gain_square_3[15]      (run 009: -2.392 ns)
+   WNS hold  -0.244 ns   u_lane_1.u_state_ram_x.u_macro/B_ADDR[3], 8 SRAM pins under 0
+
+The buffers made the address nets of the SRAMs faster after the hold repair
+had run; hence 2f505c5 puts them before the repairs, with the timer seeing
+the buffered nets (392 on run 011's routed database).
+
+The resumed run had not ended when this part of the record was written
+(23:20); its figures are added below when it has.

@@ -12,43 +12,48 @@ cells and eight SRAM macros, clocked at 106.67 MHz (mode_a) or 85.33 MHz
 
 ![placed layout](runs/layout.png)
 
-The design is **not signed off**. Run 008, one `make signoff` from a clean
-clone of commit 7a686c7, built the routed GDS, one ECO round, the hand-off
-views and a full sign-off report in mode_a, mode_b and shift (runs/008_signoff.rst;
-two Makefile and check-script fixes were brought into the clone while it ran,
-as the record says). It passes sign-off's function, logic, equivalence,
-crossings, gate simulation, layout, grid, IR, power, routing, DRC and LVS checks,
-and misses setup (mode_a and mode_b), hold on three input ports, the slew,
-capacitance and fanout limits, three clock items and one antenna. The own
-clock tree check misses its insertion and skew limits. Each miss stands in
-signoff/pending with its figure and cause; most come from nets and clock
-branches that run round the end of a state RAM (runs/008_signoff.rst). The
-table gives each target against the measured result and the run that gave it.
-runs/signoff.csv holds the figures that `signoff run --record` wrote in run 008.
+The design is **not signed off**. Run 009, one `make signoff` of commit
+ac2ff79 from a clean clone with nothing changed while it ran, built the
+routed GDS, one ECO round, the hand-off views and a full sign-off report in
+mode_a, mode_b and shift (runs/009_signoff.rst); every figure equals run
+008's. It passes sign-off's function, logic, equivalence, crossings, gate
+simulation, layout, grid, IR, power, routing, DRC and LVS checks, and misses
+setup (mode_a and mode_b), hold on three input ports, the slew,
+capacitance, fanout and port-buffer items, three clock items and one
+antenna. The own clock tree check misses its insertion and skew limits.
+Each miss stands in signoff/pending with its figure and cause; most come
+from nets and clock branches that run round the end of a state RAM
+(runs/008_signoff.rst). The fixes since (the tree parted at the RAMs, clock
+port and leg buffers, the inputs' hold budget, buffers on slow routed nets
+in the ECO) are measured up to global routing and in one ECO test in
+runs/010_placement_and_tree_experiments.rst and runs/011_signoff.rst. The
+table gives each target against the measured result and the run that gave
+it. runs/signoff.csv holds the figures that `signoff run --record` wrote in
+run 008.
 
 **RTL freeze** is declared at commit 1b88eec. Later RTL changes need a reason
 from a report, a review finding or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained input rate (`sustained_beats_per_kcycle`) | at least 833 | 833.3 | run 008, sign-off bench, run test=workload |
-| Bench, coverage, mutants | 12 runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass, pass, pass (one survivor) | run 008, sign-off; doc/verification.rst |
+| Sustained input rate (`sustained_beats_per_kcycle`) | at least 833 | 833.3 | run 009, sign-off bench, run test=workload |
+| Bench, coverage, mutants | 12 runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass, pass, pass (one survivor) | run 009, sign-off; doc/verification.rst |
 | Rate switch: shortest core_clk phase | at least 4.6875 ns | 4.6875 ns | `make switch-sim`, 16 seeds |
 | Rate switch: switch time | at most 8 clk_640 cycles (93.75 ns) | 82.8 ns | `make switch-sim`, 16 seeds |
 | Cells at synthesis | plan corrected to about 54,000; ceiling 66,000 | 54,149 logic cells | run 001 |
-| Starting utilization | 53% | 52.9% at the floorplan, 58.4% on the final layout | run 008, floorplan check |
+| Starting utilization | 53% | 52.9% at the floorplan, 58.4% on the final layout | run 009, floorplan check |
 | Setup slack at placement | better than -0.47 ns (mode_a), -0.59 ns (mode_b) | -0.163 ns, +0.095 ns | run 002 |
-| Setup slack, routed, slow corner | at least 0 | mode_a -2.392 ns, mode_b -0.118 ns, shift +8.168 ns | run 008, sign-off |
-| Hold slack, routed | at least 0 | -0.097 ns fast, -0.054 ns typical, -0.112 ns fast in shift (3 bf_data inputs) | run 008, sign-off |
-| Core tree insertion, skew (slow) | at most 2.7 ns, 0.6 ns | 2.929 ns, 1.057 ns (mode_a) | run 008, `make check-clock-tree` |
-| Link tree insertion, skew (slow) | at most 2.7 ns, 0.6 ns | 1.120 ns, 0.085 ns (mode_a) | run 008, `make check-clock-tree` |
-| Static IR drop | at most 3% per rail | 0.11% VDD, 0.09% VSS | run 008, sign-off |
-| Router violations, LVS | none | 0, clean | run 008, sign-off |
-| Antenna | none | 1 clock net at ratio 532 (limit 200) | run 008, sign-off |
-| Scan shift through 8 chains | all chains shift | 8 of 8 (152 on the link tree, 947 or 948 on the core tree) | `tests/scan/run.sh` on run 008 |
-| TopMetal2 spacing (TM2.bR) | no gap under 5 um beside a line over 5 um wide | 0 (no line over 5 um) | `make check-tm2` on run 008 |
-| DRC (kit deck, no waiver) | clean | clean (density not checked by the run) | run 008, sign-off |
-| Power (workload) | none | 83.9 mW | run 008, sign-off |
+| Setup slack, routed, slow corner | at least 0 | mode_a -2.392 ns, mode_b -0.118 ns, shift +8.168 ns | run 009, sign-off |
+| Hold slack, routed | at least 0 | -0.097 ns fast, -0.054 ns typical, -0.112 ns fast in shift (3 bf_data inputs) | run 009, sign-off |
+| Core tree insertion, skew (slow) | at most 2.7 ns, 0.6 ns | 2.929 ns, 1.057 ns (mode_a) | run 009, `make check-clock-tree` |
+| Link tree insertion, skew (slow) | at most 2.7 ns, 0.6 ns | 1.120 ns, 0.085 ns (mode_a) | run 009, `make check-clock-tree` |
+| Static IR drop | at most 3% per rail | 0.11% VDD, 0.09% VSS | run 009, sign-off |
+| Router violations, LVS | none | 0, clean | run 009, sign-off |
+| Antenna | none | 1 clock net at ratio 532 (limit 200) | run 009, sign-off |
+| Scan shift through 8 chains | all chains shift | 8 of 8 (152 on the link tree, 947 or 948 on the core tree) | `tests/scan/run.sh` in run 009 |
+| TopMetal2 spacing (TM2.bR) | no gap under 5 um beside a line over 5 um wide | 0 (no line over 5 um) | `make check-tm2` in run 009 |
+| DRC (kit deck, no waiver) | clean | clean (density not checked by the run) | run 009, sign-off |
+| Power (workload) | none | 83.9 mW | run 009, sign-off |
 
 The block is flat, so there is no hierarchy to time flat.
 
