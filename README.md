@@ -93,6 +93,7 @@ committed files.
 | tests/ | model tests, generated bench cases, the rate-switch and four-state simulations |
 | constraints/ | SDC for mode_a, mode_b, shift and the flow |
 | flow/ | ORFS configuration and the Tcl library: setup, floorplan, pins, grid, scan, clock, ECO |
+| flow/experiments/ | scripts of experiments that the flow does not call, each with the hooks to try it |
 | signoff/ | sign-off configuration, locked limits, pending items and own checks |
 | doc/ | block specification, interface specification, design review, integration notes |
 | runs/ | the table of runs and a record of each run that decided something |
