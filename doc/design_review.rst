@@ -60,7 +60,11 @@ so.
        global route overflow and congestion map at placement. Open: after
        routing (run 007), 44 lane 1 pol Y and 127 lane 0 pol X registers
        lie on the far side of their RAM, and nets between the two sides run
-       round the RAM's end (setup -2.55 ns); see the run's record
+       round the RAM's end (setup -2.55 ns); see the run's record. Fences
+       that keep each lane's pol X update in its gap did not cut the nets
+       across the RAMs (run 010); the core tree now parts its groups at the
+       RAMs (clock nets across them 8 and 19 down to 3 and 6, run 011), and
+       the ECO buffers the slow routed nets (run 011)
    * - DR-5
      - A pulse limit of 4.69 ns fails every clk_800 phase.
      - major
@@ -86,8 +90,8 @@ so.
      - major
      - Reset synchronizers out of scan, and a test_mode bypass of each
        domain's reset.
-     - scan shift simulation through every chain, which passes on run 008
-       with patterns of zeros and ones; sign-off crossings passes with the
+     - scan shift simulation through every chain, which passes on runs 008
+       and 009 with patterns of zeros and ones; sign-off crossings passes with the
        synchronizers out of the chains
    * - DR-9
      - An odd bf_channel overwrites another pair's word.
@@ -104,8 +108,8 @@ so.
        tree miss hold.
      - minor
      - Delay cells on those paths.
-     - hold in mode shift at every corner (sign-off): in run 008 the paths
-       between the trees meet hold; shift mode's only hold misses are three
+     - hold in mode shift at every corner (sign-off): in runs 008 and 009
+       the paths between the trees meet hold; shift mode's only hold misses are three
        bf_data inputs (-0.112 ns fast), listed as pending
    * - DR-12
      - sg13g2_slgcp_1 is a cell not to use on the platform.
