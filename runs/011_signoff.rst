@@ -89,5 +89,34 @@ The buffers made the address nets of the SRAMs faster after the hold repair
 had run; hence 2f505c5 puts them before the repairs, with the timer seeing
 the buffered nets (392 on run 011's routed database).
 
-The resumed run had not ended when this part of the record was written
-(23:20); its figures are added below when it has.
+Sign-off of the resumed run
+===========================
+
+The ECO of 2f505c5 on this run's routed database: 392 nets buffered
+(driver slew over 0.8 ns), setup -2.06 to +0.47 ns and hold -0.22 to +0.06
+ns in its own both-corner view after the repairs, 1,292 nets routed again
+(0 violations), 63 antenna violations and one repair round, which left 7.
+The timing, electrical, clock and antenna groups of ``signoff run`` (a
+``--only slack,electrical,clocks,antenna`` run with its own --out, beside
+the make's full sign-off run):
+
+.. code-block:: text
+
+   setup  mode_a slow +0.16257 ns  (u_corner_turn.u_bank_0 A_DOUT[33] to read_register[33])
+          mode_b slow +0.87671 ns, shift slow +8.2102 ns; typical and fast over +2.3 ns
+   hold   fast +0.050704 ns, typical +0.10899 ns, slow +0.21836 ns, in every mode
+   clocks tree pass; port skew core_clk 0.48384 ns slow (at most 0.5); clock pin slew at
+          typical 271.93 ps (at most 150), u_input_stage.beat_data[119], 9 of 6815 pins
+   electrical  fanout pass (antenna diodes aside); slew: 3 state RAM A_ADDR pins, worst
+          0.6312 ns against their 0.5952; capacitance: 2 bank A_DOUT pins, worst 68.91 fF
+          against 64; port_buffers: scan_clk
+   antenna 7 nets, worst net7070 on Metal3 at load_slew9954/A, ratio 371.99 (at most 200)
+   slack group FAIL only on the two pending rows for setup and hold, which now match
+          nothing ("remove the row"); they are removed
+
+Against run 009: setup from -2.392 to +0.163 ns, hold from -0.112 to
++0.051 ns, the port skew and tree items pass, the clock pin slew misses on
+9 pins instead of 18 and by 122 ps instead of 183, and the slew and
+capacitance misses fall from 89 and 16 pins on signal nets to 3 and 2 on
+SRAM pins. The full sign-off run's remaining groups and the own checks are
+added below when they end.

@@ -110,3 +110,13 @@ corner. A dash means that the stage was not reached.
      - 0
      - -
      - -
+   * - 011
+     - 0f56998, make signoff from a clean clone; ECO crashed, resumed with
+       the ECO of 2f505c5
+     - routed, ECO, GDS, views, sign-off in all modes, own checks
+     - +0.163 (sign-off)
+     - 0
+     - +0.051 fast (sign-off)
+     - 0
+     - 0 (router), 7 antenna nets
+     - 1,008,090 (global route)
