@@ -81,6 +81,9 @@ set drive_master    [[ord::get_db] findMaster $::env(ECO_DRIVE_CELL)]
 set drive_threshold $::env(ECO_DRIVE_SLEW)
 set wire_cap_per_um 1.73072e-4
 set drive_count     0
+# Names carry the round's variant: a second round (eco2 on eco) met the first
+# round's names and could not create its cells
+set drive_prefix    "eco_drive_[regsub -all {[^A-Za-z0-9]} $::env(FLOW_VARIANT) _]"
 foreach net [$block getNets] {
   if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 } {
     continue
@@ -116,10 +119,13 @@ foreach net [$block getNets] {
                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) \
                      / double([$block getDbUnitsPerMicron]) }]
   incr drive_count
-  set buffer [odb::dbInst_create $block $drive_master "eco_drive_$drive_count"]
+  set buffer [odb::dbInst_create $block $drive_master "${drive_prefix}_$drive_count"]
+  if { $buffer eq "NULL" } {
+    utl::error FLW 932 "cannot create ${drive_prefix}_$drive_count"
+  }
   $buffer setLocation {*}[$driver_inst getLocation]
   $buffer setPlacementStatus PLACED
-  set feed [odb::dbNet_create $block "eco_drive_net_$drive_count"]
+  set feed [odb::dbNet_create $block "${drive_prefix}_net_$drive_count"]
   $driver disconnect
   $driver connect $feed
   [$buffer findITerm A] connect $feed
