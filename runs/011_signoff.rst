@@ -118,5 +118,31 @@ Against run 009: setup from -2.392 to +0.163 ns, hold from -0.112 to
 +0.051 ns, the port skew and tree items pass, the clock pin slew misses on
 9 pins instead of 18 and by 122 ps instead of 183, and the slew and
 capacitance misses fall from 89 and 16 pins on signal nets to 3 and 2 on
-SRAM pins. The full sign-off run's remaining groups and the own checks are
-added below when they end.
+SRAM pins.
+
+The make's full sign-off run (build/signoff, --record, 65 minutes of DRC)
+ended at 01:16:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ishizuchi_ct (not signed off): 24 passed; failed: slack; open: antenna, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+with the same figures as above; the slack group fails only on the two
+stale pending rows. Power 83.94 mW, IR 0.0925% VDD and 0.0798% VSS, LVS
+clean (210,632 instances, 66,859 nets), DRC clean (862 rules; density not
+checked), routing clean. The recorded figures are committed as
+runs/signoff.csv.
+
+Own checks:
+
+.. code-block:: text
+
+   switch: 19 passed, 0 failed
+   fourstate: 2 passed, 0 failed
+   scan: 11 passed, 0 failed, 146 s        (8 chains, broken chain caught)
+   core mode_a slow  insertion 2.498 ns (max 2.700)  skew 0.927 ns (max 0.600)  FAIL
+   core mode_a fast  insertion 1.280 ns              skew 0.527 ns              PASS
+   link mode_a slow  insertion 1.112 ns              skew 0.085 ns              PASS
+   (mode_b and shift alike; check-clock-tree: 3 of 6 runs failed, the slow ones)
+   check_tm2_spacing: 0 gaps under 5.0 um beside a line wider than 5.0 um  PASS
+   FLOORPLAN CHECK PASSED                   (start 52.9%, placed 58.6%)

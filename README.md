@@ -28,15 +28,15 @@ The design is **not signed off**. Two runs carry the figures below.
   +0.051 ns fast), and so do the clock tree, port skew and fanout items. Its
   misses: 3 SRAM address pins over their slew limit, 2 bank outputs over
   their capacitance limit, scan_clk's port buffer, clock pin slew at the
-  typical corner on 9 pins, 7 antenna nets, and the own check's core skew.
+  typical corner on 9 pins, 7 antenna nets, and the own check's core skew
+  at the slow corner. DRC, LVS, IR and the other 21 groups pass.
 
 Each miss stands in signoff/pending with its figure and cause. Commit
 0450888 (side parting only below the lane gates, a buffer on every clock
 port) addresses the clock slew, skew and port buffer misses; it has been
 through the clock tree stage only. The table gives each target against the
 measured result and the run that gave it. runs/signoff.csv holds the
-figures that `signoff run --record` wrote in run 008 (run 009 wrote the
-same).
+figures that `signoff run --record` wrote in run 011.
 
 **RTL freeze** is declared at commit 1b88eec. Later RTL changes need a reason
 from a report, a review finding or a failing test.
@@ -48,21 +48,21 @@ from a report, a review finding or a failing test.
 | Rate switch: shortest core_clk phase | at least 4.6875 ns | 4.6875 ns | `make switch-sim`, 16 seeds |
 | Rate switch: switch time | at most 8 clk_640 cycles (93.75 ns) | 82.8 ns | `make switch-sim`, 16 seeds |
 | Cells at synthesis | plan corrected to about 54,000; ceiling 66,000 | 54,149 logic cells | run 001 |
-| Starting utilization | 53% | 52.9% at the floorplan, 58.4% on the final layout | run 009, floorplan check |
+| Starting utilization | 53% | 52.9% at the floorplan, 58.6% on the final layout | run 011, floorplan check |
 | Setup slack at placement | better than -0.47 ns (mode_a), -0.59 ns (mode_b) | -0.163 ns, +0.095 ns | run 002 |
 | Setup slack, routed, slow corner | at least 0 | mode_a +0.163 ns, mode_b +0.877 ns, shift +8.210 ns (run 009: mode_a -2.392 ns) | run 011, sign-off |
 | Hold slack, routed | at least 0 | +0.051 ns fast, +0.109 ns typical, +0.218 ns slow, all modes (run 009: -0.112 ns) | run 011, sign-off |
 | Clock items (tree, port skew, clock pin slew at typical) | tree built; port skew at most 0.5 ns; slew at most 150 ps | tree pass; port skew 0.484 ns; slew 271.9 ps on 9 of 6815 pins | run 011, sign-off |
 | Electrical (slew, capacitance, fanout, port buffers) | Liberty's limits, fanout 8, a buffer at each switching port | fanout pass; 3 SRAM address pins over slew (0.631 ns against 0.595), 2 bank outputs over 64 fF (68.9), scan_clk unbuffered | run 011, sign-off |
-| Core tree insertion, skew (slow) | at most 2.7 ns, 0.6 ns | 2.479 ns, 0.939 ns (mode_a; run 009: 2.929 ns, 1.057 ns) | run 011, own clock tree check on the routed database |
-| Link tree insertion, skew (slow) | at most 2.7 ns, 0.6 ns | 1.120 ns, 0.085 ns (mode_a) | run 009, `make check-clock-tree` |
-| Static IR drop | at most 3% per rail | 0.11% VDD, 0.09% VSS | run 009, sign-off |
-| Router violations, LVS | none | 0, clean | run 009, sign-off |
+| Core tree insertion, skew | at most 2.7 ns, 0.6 ns | slow 2.498 ns, 0.927 ns; fast 1.280 ns, 0.527 ns (mode_a; run 009 slow: 2.929 ns, 1.057 ns) | run 011, `make check-clock-tree` |
+| Link tree insertion, skew (slow) | at most 2.7 ns, 0.6 ns | 1.112 ns, 0.085 ns (mode_a) | run 011, `make check-clock-tree` |
+| Static IR drop | at most 3% per rail | 0.093% VDD, 0.080% VSS | run 011, sign-off |
+| Router violations, LVS | none | 0, clean | run 011, sign-off |
 | Antenna | none | 7 signal nets, worst ratio 372 (limit 200) | run 011, sign-off |
-| Scan shift through 8 chains | all chains shift | 8 of 8 (152 on the link tree, 947 or 948 on the core tree) | `tests/scan/run.sh` in run 009 |
-| TopMetal2 spacing (TM2.bR) | no gap under 5 um beside a line over 5 um wide | 0 (no line over 5 um) | `make check-tm2` in run 009 |
-| DRC (kit deck, no waiver) | clean | clean (density not checked by the run) | run 009, sign-off |
-| Power (workload) | none | 83.9 mW | run 009, sign-off |
+| Scan shift through 8 chains | all chains shift | 8 of 8 (152 on the link tree, 947 or 948 on the core tree) | `tests/scan/run.sh` in run 011 |
+| TopMetal2 spacing (TM2.bR) | no gap under 5 um beside a line over 5 um wide | 0 (no line over 5 um) | `make check-tm2` in run 011 |
+| DRC (kit deck, no waiver) | clean | clean (density not checked by the run) | run 011, sign-off |
+| Power (workload) | none | 83.9 mW | run 011, sign-off |
 
 The block is flat, so there is no hierarchy to time flat.
 
