@@ -120,3 +120,13 @@ corner. A dash means that the stage was not reached.
      - 0
      - 0 (router), 7 antenna nets
      - 1,008,090 (global route)
+   * - 012
+     - second ECO round on run 011 (68c19df), separate build
+     - ECO, GDS; sign-off groups slack, electrical, clocks, antenna and the
+       layout groups but DRC
+     - +0.228 (sign-off)
+     - 0
+     - +0.051 fast (sign-off)
+     - 0
+     - 0 (router), 0 antenna nets
+     - -
