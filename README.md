@@ -31,6 +31,10 @@ The design is **not signed off**. Two runs carry the figures below.
   typical corner on 9 pins, 7 antenna nets, and the own check's core skew
   at the slow corner. DRC, LVS, IR and the other 21 groups pass.
 
+- Run 012, a second ECO round on run 011's layout (runs/012_second_eco.rst),
+  repairs the 7 antenna nets and gives setup +0.228 ns; DRC, the bench and
+  the own checks have not run on it, so run 011 stays the reference.
+
 Each miss stands in signoff/pending with its figure and cause. Commit
 0450888 (side parting only below the lane gates, a buffer on every clock
 port) addresses the clock slew, skew and port buffer misses; it has been
