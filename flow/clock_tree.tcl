@@ -34,20 +34,38 @@ namespace eval clock_tree {
   # own, whose light buffers clocked them 0.3 ns before the rest (the core
   # tree's earliest sinks, u_input_stage.beat_data, in run 011).
   variable part_sides    0
+  # Leaves part by side of a wall in every tree. Run 013's free tree hung
+  # registers in a lane gap and registers or RAM clock pins across the pol Y
+  # RAM on three buf_8 leaves (clock_tree_9, 24 and 167: up to 0.25 pF of
+  # wire round the RAM's end, clock slew up to 216 ps at the typical corner
+  # against 150 ps, and the lane 1 pol Y RAM clocked 0.32 ns after its
+  # write_data registers, which left hold +0.0015 ns at its B_DIN[0]).
+  # Parting at the last level only keeps every level above shared, so a gap
+  # leaf is lighter but not a whole branch early. On run 013's placement it
+  # parts those three leaves and no leaf is left with sinks on two sides.
+  variable part_leaves   1
+  variable parted_leaves 0
 }
 
 # ------------------------------------------------------------------------------
 # Loads
 # ------------------------------------------------------------------------------
 
-# Input pins on a net, each as {iterm x y}, at the pin's instance origin
+# Input pins on a net, each as {iterm x y}: a cell's pin at the middle of its
+# instance, a macro's pin at the pin itself, since a state RAM's middle lies
+# on the far side of the RAM from its clock pins
 proc clock_tree::loads_of { net } {
   set loads {}
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
       continue
     }
-    set box [[$iterm getInst] getBBox]
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isBlock] } {
+      set box [$iterm getBBox]
+    } else {
+      set box [$inst getBBox]
+    }
     lappend loads [list $iterm [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
   }
   return $loads
@@ -65,15 +83,18 @@ proc clock_tree::mean_place { loads } {
 }
 
 # The side of a wall that a load lies on: the index of the lane gap that
-# holds it, or -1 outside every gap
+# holds it, or -1 outside every gap. The gap reaches past the RAMs' edges
+# by a halo, as a RAM's clock pins on the gap side lie just inside the RAM
+# (the middle of u_lane_0.u_state_ram_x's pin, 0.1 um beyond the halo).
 proc clock_tree::side_of { load } {
   variable walls
   set x [lindex $load 1]
   set y [lindex $load 2]
+  set halo [ord::microns_to_dbu [expr { 2 * $::floorplan(halo) }]]
   set index 0
   foreach wall $walls {
     lassign [lindex $wall 0] x0 y0 x1 y1
-    if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } {
+    if { $x >= $x0 && $x <= $x1 && $y >= $y0 - $halo && $y <= $y1 + $halo } {
       return $index
     }
     incr index
@@ -120,6 +141,41 @@ proc clock_tree::split_loads { loads groups } {
     return $result
   }
   return [split_geometric $loads $groups]
+}
+
+# Leaves parted by side of a wall: each side gets the leaves its loads need,
+# and any leaf left over goes to the largest side. Where parting would need
+# more leaves than one net may drive, the leaves are split as before.
+proc clock_tree::split_leaves { loads leaves } {
+  variable max_fanout
+  set sides [dict create]
+  foreach load $loads {
+    dict lappend sides [side_of $load] $load
+  }
+  if { [dict size $sides] < 2 } {
+    return [split_geometric $loads $leaves]
+  }
+  set needed 0
+  foreach key [dict keys $sides] {
+    set count [llength [dict get $sides $key]]
+    dict set side_leaves $key [expr { int(ceil($count / double($max_fanout))) }]
+    incr needed [dict get $side_leaves $key]
+  }
+  if { $needed > $max_fanout } {
+    return [split_geometric $loads $leaves]
+  }
+  if { $needed < $leaves } {
+    set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 \
+      [concat {*}[lmap key [dict keys $sides] { list $key [llength [dict get $sides $key]] }]]] 0]
+    dict incr side_leaves $largest [expr { $leaves - $needed }]
+  }
+  variable parted_leaves
+  incr parted_leaves
+  set result {}
+  foreach key [lsort -integer [dict keys $sides]] {
+    set result [concat $result [split_geometric [dict get $sides $key] [dict get $side_leaves $key]]]
+  }
+  return $result
 }
 
 proc clock_tree::split_geometric { loads groups } {
@@ -193,6 +249,16 @@ proc clock_tree::build_levels { net loads levels prefix } {
   if { $levels == 1 } {
     set groups $leaves
     set master $leaf_master
+    variable part_leaves
+    variable part_sides
+    if { $part_leaves && !$part_sides } {
+      foreach group [split_leaves $loads $leaves] {
+        lassign [mean_place $group] x y
+        set group_net [add_buffer $net $x $y $prefix $master]
+        build_levels $group_net $group 0 $prefix
+      }
+      return
+    }
   } else {
     set needed [expr { int(ceil($leaves / pow($max_fanout, $levels - 1))) }]
     set even   [expr { round(pow($leaves, 1.0 / $levels)) }]
@@ -340,4 +406,5 @@ proc clock_tree::build_core { mux_name } {
     utl::error FLW 914 "the core tree net drives $fanout loads"
   }
   utl::info FLW 915 "core clock tree: [set clock_tree::count] buffers, tree net fanout $fanout"
+  utl::info FLW 918 "core clock tree: $clock_tree::parted_leaves leaf groups parted by side of a wall"
 }
