@@ -162,3 +162,13 @@ corner. A dash means that the stage was not reached.
      - 0
      - 0 (router), 0 antenna nets, deck clean
      - 1,011,965 (global route)
+   * - 015
+     - bd8a2db, make signoff from a clean clone, nothing changed while it
+       ran; stopped at the views to give the machine to run 016
+     - routed, ECO, GDS (no sign-off run)
+     - +0.35 (ECO's own timing); +0.324 at global route
+     - 0
+     - -0.046 fast at global route; +0.06 after the ECO (own timing)
+     - 0
+     - 0 (router), 0 antenna nets after 3 ECO rounds
+     - 1,013,107 (global route)
