@@ -12,9 +12,10 @@ clock and reset sources at the chip top.
 
 The block is flat, with one level (ishizuchi_ct). Its outline is
 2529.6 um by 1697.2 um, and it holds eight SRAM macros. Figures in this
-document come from run 011 (the make signoff of commit 0f56998 with the ECO
-of 2f505c5), the latest layout with a full sign-off run. Sign-off of the
-block is still open, as the README's targets table shows.
+document come from run 016, the make signoff of commit b5476f4, which is
+release 1.0, unless a figure names another run. Release 1.0 is not signed
+off: hold misses by up to 0.056 ns at four SRAM data inputs and one bank
+output drives 76.1 fF against 64 fF, as the README's targets table shows.
 
 2 Views
 =======
@@ -143,20 +144,26 @@ extraction.
      - Skew slow (ns)
      - Insertion fast (ns)
      - Skew fast (ns)
-   * - core (core_clk)
-     - 2.601
-     - 0.996
-     - 1.222
-     - 0.484
+   * - core (core_clk, mode_a)
+     - 2.597
+     - 0.465
+     - 1.206
+     - 0.238
+   * - core (core_clk, mode_b)
+     - 2.577
+     - 0.465
+     - 1.199
+     - 0.238
    * - link (link_clk)
-     - 1.156
-     - 0.094
-     - 0.494
-     - 0.052
+     - 1.160
+     - 0.100
+     - 0.492
+     - 0.054
 
-The core tree's skew at the slow corner is over the specification's 0.6 ns
-in run 011, and this is open. The Liberty views carry the insertion in their
-arcs, so the top balances its own registers against them.
+Insertion counts from the rate clock's port, and skew includes the SRAMs'
+clock pins (``make check-clock-tree``, run 016). Both trees are within the
+specification's 2.7 ns and 0.6 ns. The Liberty views carry the insertion in
+their arcs, so the top balances its own registers against them.
 
 4 Rate switch
 =============
@@ -267,7 +274,7 @@ block's sign-off. rate_sel, core_rst_n and link_rst_n are asynchronous.
 The supply pins VDD and VSS are horizontal TopMetal2 straps across the full
 width of the block. The static IR drop limit of 3% per rail is shared
 between the block and the chip grid, since their drops add. The table gives
-the block's share in run 011, with every strap fed at the block edge.
+the block's share in run 016, with every strap fed at the block edge.
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +285,7 @@ the block's share in run 011, with every strap fed at the block edge.
      - Limit, block and grid
      - Left for the chip grid
    * - VDD
-     - 0.093%
+     - 0.097%
      - 3%
      - 2.9%
    * - VSS
@@ -287,7 +294,7 @@ the block's share in run 011, with every strap fed at the block edge.
      - 2.9%
 
 Power at the typical corner with the bench's sustained workload is
-83.94 mW (run 011).
+84.63 mW (run 016).
 
 The process and temperature monitor's keep-out at the north-east corner,
 from (2379.6, 1547.22) to (2529.6, 1697.22) um, has no cells and no routing
