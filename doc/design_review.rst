@@ -198,8 +198,12 @@ columns. The covers name the runs that measure them.
        lane gates, and every clock port drives a buffer beside it.
      - sign-off clocks group; ``make check-clock-tree`` (insertion, skew
        and worst slew per tree, mode and corner). Run 013: skew 0.731 ns at
-       the slow corner, clock pin slew 216 ps on 7 pins, port skew 0.521 ns;
-       open (signoff/pending)
+       the slow corner, clock pin slew 216 ps on 7 pins, port skew 0.521 ns.
+       With the tree's last level parted by side of a lane wall (19ea9d2)
+       and the ECO's tree balance, run 016: clock pin slew 131.5 ps, port
+       skew 0.143 ns, clocks group pass; the clock tree check passes
+       in every mode and corner (core 2.597 ns and 0.465 ns at the slow
+       corner in mode_a)
    * - CR-2
      - The routed wire round the state RAMs is longer than the placement
        estimate, so 3 state RAM address pins see 0.631 ns against the
@@ -211,14 +215,18 @@ columns. The covers name the runs that measure them.
        routing.
      - sign-off electrical group; flow/scripts/macro_pin_nets.py (driver,
        load and routed length at every SRAM pin). Run 013: one address pin
-       at 0.603 ns and one bank output at 65.5 fF; open (signoff/pending)
+       at 0.603 ns and one bank output at 65.5 fF. Run 016, with the ECO's
+       per-corner extraction and buffers at SRAM pins: every SRAM input
+       slew passes (worst 0.4015 ns), one bank output at 76.1 fF (bank_0
+       A_DOUT[36], 40.6 fF before the ECO's own rerouting); open
    * - CR-3
      - One round of antenna repair in the ECO leaves 7 nets over the ratio
        (worst 372 against 200, run 011), since its reroute makes new ones.
      - minor
      - The ECO repeats antenna repair and detailed routing until no net is
        over the ratio, within 4 rounds.
-     - sign-off antenna group: run 013, 0 nets after two rounds
+     - sign-off antenna group: run 013, 0 nets after two rounds; run 016,
+       0 nets after three
    * - CR-4
      - An SRAM input's hold time is about 1.0 ns at the slow corner. The
        general hold repair puts its delay cells on the first driver that the
@@ -230,9 +238,10 @@ columns. The covers name the runs that measure them.
        general repair.
      - flow/scripts/hold_cells_on_setup_paths.tcl. Run 014 had the tree stage
        step only: 36 delay cells on 20 of the 100 worst paths and setup
-       -0.131 ns, from the global-route repair. With the step at global
-       routing too, a trial on run 014's tree stage gives +0.324 ns at global
-       route and 75 general hold buffers in place of 154; not yet routed
+       -0.131 ns, from the global-route repair. Run 016, with the step at
+       global routing too: no delay cell on the 100 worst mode_a setup
+       paths, setup +0.289 ns; hold misses by 0.056 ns at four SRAM data
+       inputs after the ECO's tree balance, open
    * - CR-5
      - The flow's SDC retyped the clocks, resets and FIFO exceptions of the
        mode files, so the layout and sign-off could time different
@@ -242,7 +251,7 @@ columns. The covers name the runs that measure them.
        scan_clk bounds and budgets for the free test pins.
      - written constraints of the old and new file on run 011's layout are
        the same set, with the same slack; sign-off sdc, constrained and
-       exceptions groups pass in run 013
+       exceptions groups pass in runs 013 and 016
 
 4 Hand-off review
 =================
@@ -287,4 +296,6 @@ them. Each case is kept below with the same columns.
        from SDF at the slow and fast corners.
      - ``make switch-sim-netlist`` (run 011): switch time, restart and
        packets pass; every clk_800 low phase at the core tree is 4.598 ns
-       (slow) against 4.6875 ns, a miss listed in signoff/pending
+       (slow) against 4.6875 ns, a miss listed in signoff/pending. Run 016: the
+       same, 4.5861 ns at the tree root and 4.6207 ns at a register clock
+       pin at the slow corner, switches within 84.06 ns, packets correct

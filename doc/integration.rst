@@ -62,7 +62,7 @@ and how each is made.
        budgets written as numbers and the reason beside every exception; it
        is built after the sign-off run, whose parasitics it reads
 
-Each view has a check of its own. The table gives the results on run 011.
+Each view has a check of its own. The table gives the results on run 016.
 
 .. list-table::
    :header-rows: 1
@@ -70,17 +70,17 @@ Each view has a check of its own. The table gives the results on run 011.
 
    * - Check
      - Method
-     - Result (run 011)
+     - Result (run 016)
    * - ``make check-handoff-sdc``
      - each SDC read fresh with the layout, the corner's Liberty and
        sign-off's SPEF; worst setup and hold slack against sign-off's,
        per mode and corner, within 10 ps
-     - pass, largest difference 2.0 ps (mode_a fast setup)
+     - pass, 54 figures, largest difference 1.9 ps (mode_b slow setup)
    * - ``make check-views`` (timing)
      - each Liberty view in a small top with the same numeric port budgets,
        against the flat layout with SPEF, per port group, within 20 ps
-     - pass in every mode at both corners, largest difference 2.2 ps
-       (shift slow, scan_out hold)
+     - pass in every mode at both corners, largest difference 2.1 ps
+       (shift slow, scan_out setup)
    * - ``make check-views`` (LEF)
      - the LEF read back: the side of every pin and the keep-out on Metal1
        to Metal5
@@ -195,6 +195,19 @@ RTL over 16 random phases.
      - correct
      - correct
 
+The same simulation on the routed netlist (``make switch-sim-netlist``, run
+016, the delays of sign-off's extraction written into the netlist) switches
+within 84.06 ns at the slow corner and 82.71 ns at the fast corner, with
+correct packets. Every clk_800 low phase at the core tree is short of
+4.6875 ns: 4.5861 ns at the tree root and 4.6207 ns at a register clock pin
+at the slow corner, 4.6472 ns and 4.6605 ns at the fast corner. No phase
+near a switch is shorter than the rest. The clock OR, the test mux and the
+clock gate at the tree root rise and fall with different delays, so a board
+clock at exactly 50% duty reaches the registers with a high phase 0.13 ns
+(slow) to 0.05 ns (fast) longer than its low phase. The top should
+allow for this in any clock it drives close to the block's period, and this
+miss is listed as open.
+
 5 Resets
 ========
 
@@ -306,7 +319,7 @@ on Metal1 to Metal5. TopMetal1 and TopMetal2 cross it.
 Scan uses 8 chains from scan_in[7:0] to scan_out[7:0], enabled by scan_en
 with test_mode high. In test_mode both clock trees take scan_clk, and each
 domain's reset comes straight from its port, so the resets must stay
-inactive during shift. The table gives the chains (run 011).
+inactive during shift. The table gives the chains (run 016, ``make scan-sim``).
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,6 @@
-=================================================
+==================================================
 Run 015: make signoff of bd8a2db, stopped at views
-=================================================
+==================================================
 
 ``make signoff NUM_CORES=8`` of commit bd8a2db in a clean clone beside the
 lock, nothing changed while it ran (08:14 to 11:25). The commit carries,

@@ -172,3 +172,25 @@ corner. A dash means that the stage was not reached.
      - 0
      - 0 (router), 0 antenna nets after 3 ECO rounds
      - 1,013,107 (global route)
+   * - 016
+     - b5476f4 (release 1.0), make signoff from a clean clone, nothing
+       changed in the clone while it ran; signoff run --release on the same
+       build
+     - routed, ECO, GDS, views, sign-off in all modes, hand-off and view
+       checks, own checks
+     - +0.289 (sign-off); +0.034 at global route
+     - 0
+     - -0.056 fast (sign-off, 4 SRAM data inputs)
+     - 0
+     - 0 (router), 0 antenna nets, deck clean
+     - 1,011,713 (global route)
+   * - 016 trial
+     - a second ECO round on run 016's routed database, tree balance off,
+       its own build
+     - ECO, GDS
+     - slack 63 of 63 pass (sign-off --only)
+     - 0
+     - pass (sign-off --only)
+     - 0
+     - 0 antenna nets; B_WEN and B_MEN slew 1.375 ns
+     - -
