@@ -3,8 +3,7 @@ Run 016: make signoff of b5476f4, the release 1.0 run
 =====================================================
 
 ``make signoff NUM_CORES=8`` of commit b5476f4 in a clean clone beside the
-lock, nothing changed in the clone while it ran (started 09:07; its own checks, the last step, were still running when
-this record was written). The commit
+lock, nothing changed in the clone while it ran (09:07 to 15:21). The commit
 carries, since run 015, the leaf parting of 19ea9d2: the core tree's last
 level parts by side of a lane wall, and a macro's clock pin counts at the
 pin. The pending list has no electrical or clock row, so that a group that
@@ -183,8 +182,13 @@ mend of only those pins.
 
 From the second clone, target by target, on this run's layout and sign-off
 extraction (the opening of this record says why). make signoff ran the
-same targets after its hand-off and view checks, whose lines are the
-last three below.
+same targets after its hand-off and view checks (ending 15:21) and gave the
+same figures: switch 19 passed; switch-netlist 4 passed and 16 failed at
+each corner, with the same phases; fourstate 2 passed; scan 11 passed;
+check-clock-tree 0 of 6 runs failed; TopMetal2 spacing pass; and its
+floorplan check on the final layout, which the second clone did not run,
+passed (utilization start 52.9%, target 53% +/- 1, placed 58.8%). The
+hand-off and view checks' lines are the last three below.
 
 .. code-block:: text
 

@@ -77,7 +77,7 @@ failing test.
 | Rate switch on the routed netlist: switch time, packets | at most 93.75 ns; correct | 84.06 ns slow, 82.71 ns fast; correct at both corners | run 016 (b5476f4), `make switch-sim-netlist` |
 | Cells at synthesis | plan corrected to about 54,000 | 54,012 logic cells | run 016 (b5476f4), sign-off size |
 | Outline (die area) | at most 4,300,000 um2 | 4,293,288 um2 | run 016 (b5476f4), sign-off goals |
-| Starting utilization | 53% | 52.9% at the floorplan (the same database as run 013's, by its hash), 58.8% on the final layout | run 016 (b5476f4), sign-off figures; floorplan check of run 013 |
+| Starting utilization | 53% | 52.9% at the floorplan, 58.8% on the final layout | run 016 (b5476f4), `make ci-floorplan-final` in make signoff |
 | Setup slack, routed, slow corner | at least 0 | mode_a +0.289 ns, mode_b +0.915 ns, shift +8.215 ns | run 016 (b5476f4), sign-off |
 | Hold slack, routed | at least 0 | -0.056 ns fast, -0.024 ns typical, -0.010 ns slow, all modes (4 SRAM data inputs); miss | run 016 (b5476f4), sign-off |
 | Clock items (tree, port skew, clock pin slew at typical) | tree built; port skew at most 0.5 ns; slew at most 150 ps | pass: core_clk port skew 0.143 ns, link_clk 0.030 ns; slew 131.5 ps, 0 of 6815 pins over | run 016 (b5476f4), sign-off |
