@@ -36,6 +36,16 @@ ECO_MACRO_CAP  ?= 0.048
 # At most this many rounds of antenna repair and detailed routing
 ECO_ANTENNA_ROUNDS ?= 4
 
+# Mend rounds after the last routing: at most ECO_MEND_ROUNDS rounds of a
+# delay cell on each hold endpoint under ECO_MEND_HOLD (ns) at the slow or
+# fast corner, and a strong buffer on each SRAM net over ECO_MACRO_SLEW or
+# ECO_MACRO_CAP, each timed on the round's own extraction. The margin is
+# half the flow's hold margin: the extraction is sign-off's, and the typical
+# corner, which the round does not time, read hold 0.03 ns better than the
+# fast one in run 016.
+ECO_MEND_ROUNDS ?= 3
+ECO_MEND_HOLD   ?= 0.03
+
 # Core tree balance: a ECO_TREE_CELL at the input of each highest branch whose
 # sinks all arrive over ECO_TREE_TARGET (ns) before the latest, for at most
 # ECO_TREE_ROUNDS rounds, below the tree's root buffer ECO_TREE_ROOT
@@ -61,7 +71,7 @@ ECO_STAMP = $(ECO_RESULTS)/eco_inputs.txt
 
 eco: $(ECO_PREREQUISITE)
 	@mkdir -p $(ECO_RESULTS)
-	@inputs="$$(cat $(ECO_SOURCE)/6_final.odb flow/eco.tcl flow/eco.mk | sha1sum | cut -c1-40) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_DRIVE_CELL) $(ECO_DRIVE_SLEW) $(ECO_MACRO_SLEW) $(ECO_MACRO_CAP) $(ECO_ANTENNA_ROUNDS) $(ECO_TREE_ROOT) $(ECO_TREE_CELL) $(ECO_TREE_TARGET) $(ECO_TREE_ROUNDS)"; \
+	@inputs="$$(cat $(ECO_SOURCE)/6_final.odb flow/eco.tcl flow/eco.mk | sha1sum | cut -c1-40) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_DRIVE_CELL) $(ECO_DRIVE_SLEW) $(ECO_MACRO_SLEW) $(ECO_MACRO_CAP) $(ECO_ANTENNA_ROUNDS) $(ECO_TREE_ROOT) $(ECO_TREE_CELL) $(ECO_TREE_TARGET) $(ECO_TREE_ROUNDS) $(ECO_MEND_ROUNDS) $(ECO_MEND_HOLD)"; \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_STAMP) 2>/dev/null)" = "$$inputs" ]; then \
 	  echo "eco: $(ECO_RESULTS) is up to date with its inputs"; \
 	else \
@@ -88,7 +98,9 @@ eco-round:
 	  ECO_MACRO_SLEW=$(ECO_MACRO_SLEW) ECO_MACRO_CAP=$(ECO_MACRO_CAP) \
 	  ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
 	  ECO_TREE_ROOT=$(ECO_TREE_ROOT) ECO_TREE_CELL=$(ECO_TREE_CELL) \
-	  ECO_TREE_TARGET=$(ECO_TREE_TARGET) ECO_TREE_ROUNDS=$(ECO_TREE_ROUNDS)
+	  ECO_TREE_TARGET=$(ECO_TREE_TARGET) ECO_TREE_ROUNDS=$(ECO_TREE_ROUNDS) \
+	  ECO_MEND_ROUNDS=$(ECO_MEND_ROUNDS) ECO_MEND_HOLD=$(ECO_MEND_HOLD) \
+	  SPEF_RULES=$(SPEF_RULES) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))
 	$(ECO_ORFS) do-6_report
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-gds
