@@ -317,10 +317,23 @@ repair_timing_helper -hold
 # pin, so that the driver's other loads keep their timing, if the endpoint's
 # setup slack can carry the cell: the longest delay cell from 1.2 ns of
 # setup slack, the shortest from 0.6 ns, a buf_1 from 0.3 ns.
+# Each endpoint once, with its worst slack: on run 016's layout the search
+# gave every SRAM data input under the margin twice, with the same slack
 proc hold_endpoints { margin } {
-  set endpoints {}
+  set slacks [dict create]
+  set pins   [dict create]
   foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
-    lappend endpoints [get_property $path endpoint] [get_property $path slack]
+    set endpoint [get_property $path endpoint]
+    set name     [get_full_name $endpoint]
+    set slack    [get_property $path slack]
+    if { ![dict exists $slacks $name] || $slack < [dict get $slacks $name] } {
+      dict set slacks $name $slack
+      dict set pins   $name $endpoint
+    }
+  }
+  set endpoints {}
+  dict for {name slack} $slacks {
+    lappend endpoints [dict get $pins $name] $slack
   }
   return $endpoints
 }
