@@ -36,10 +36,11 @@ ECO_MACRO_CAP  ?= 0.048
 # At most this many rounds of antenna repair and detailed routing
 ECO_ANTENNA_ROUNDS ?= 4
 
-# Mend rounds after the last routing: at most ECO_MEND_ROUNDS rounds of a
-# delay cell on each hold endpoint under ECO_MEND_HOLD (ns) at the slow or
-# fast corner, and a strong buffer on each SRAM net over ECO_MACRO_SLEW or
-# ECO_MACRO_CAP, each timed on the round's own extraction. The margin is
+# Mend rounds after the last routing (flow/eco_mend.tcl): at most
+# ECO_MEND_ROUNDS rounds of a delay cell on each hold endpoint under
+# ECO_MEND_HOLD (ns) at the slow or fast corner, and a strong buffer on each
+# SRAM net over ECO_MACRO_SLEW or ECO_MACRO_CAP, each timed on an extraction
+# of the routing before it. A last check reports what is left. The margin is
 # half the flow's hold margin: the extraction is sign-off's, and the typical
 # corner, which the round does not time, read hold 0.03 ns better than the
 # fast one in run 016.
@@ -58,7 +59,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) \
            FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: eco eco-round
+.PHONY: eco eco-round eco-main
 
 # The ECO's source is the routed base; a later round names its own source
 ECO_PREREQUISITE = $(if $(filter base,$(ECO_SOURCE_VARIANT)),final,)
@@ -69,9 +70,12 @@ ECO_PREREQUISITE = $(if $(filter base,$(ECO_SOURCE_VARIANT)),final,)
 # when these change.
 ECO_STAMP = $(ECO_RESULTS)/eco_inputs.txt
 
+# The last mend round's verdict
+ECO_MEND_DONE = $(ECO_RESULTS)/eco_mend.txt
+
 eco: $(ECO_PREREQUISITE)
 	@mkdir -p $(ECO_RESULTS)
-	@inputs="$$(cat $(ECO_SOURCE)/6_final.odb flow/eco.tcl flow/eco.mk | sha1sum | cut -c1-40) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_DRIVE_CELL) $(ECO_DRIVE_SLEW) $(ECO_MACRO_SLEW) $(ECO_MACRO_CAP) $(ECO_ANTENNA_ROUNDS) $(ECO_TREE_ROOT) $(ECO_TREE_CELL) $(ECO_TREE_TARGET) $(ECO_TREE_ROUNDS) $(ECO_MEND_ROUNDS) $(ECO_MEND_HOLD)"; \
+	@inputs="$$(cat $(ECO_SOURCE)/6_final.odb flow/eco.tcl flow/eco_common.tcl flow/eco_mend.tcl flow/scripts/extract_corners.tcl flow/eco.mk | sha1sum | cut -c1-40) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_DRIVE_CELL) $(ECO_DRIVE_SLEW) $(ECO_MACRO_SLEW) $(ECO_MACRO_CAP) $(ECO_ANTENNA_ROUNDS) $(ECO_TREE_ROOT) $(ECO_TREE_CELL) $(ECO_TREE_TARGET) $(ECO_TREE_ROUNDS) $(ECO_MEND_ROUNDS) $(ECO_MEND_HOLD)"; \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_STAMP) 2>/dev/null)" = "$$inputs" ]; then \
 	  echo "eco: $(ECO_RESULTS) is up to date with its inputs"; \
 	else \
@@ -80,10 +84,9 @@ eco: $(ECO_PREREQUISITE)
 	  echo "$$inputs" > $(ECO_STAMP); \
 	fi
 
-# The routed database, its constraints and parasitics seed the variant, and
-# the source variant stays as routed. The final report and the GDS then run as
-# for the base.
-eco-round:
+# The main round: the routed database, its constraints and parasitics seed
+# the variant, and the source variant stays as routed
+eco-main:
 	mkdir -p $(ECO_RESULTS)
 	for file in 6_final.odb 6_final.sdc 6_final.spef; do \
 	  cp $(ECO_SOURCE)/$$file $(ECO_RESULTS)/$$file || exit 1; \
@@ -98,9 +101,48 @@ eco-round:
 	  ECO_MACRO_SLEW=$(ECO_MACRO_SLEW) ECO_MACRO_CAP=$(ECO_MACRO_CAP) \
 	  ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
 	  ECO_TREE_ROOT=$(ECO_TREE_ROOT) ECO_TREE_CELL=$(ECO_TREE_CELL) \
-	  ECO_TREE_TARGET=$(ECO_TREE_TARGET) ECO_TREE_ROUNDS=$(ECO_TREE_ROUNDS) \
-	  ECO_MEND_ROUNDS=$(ECO_MEND_ROUNDS) ECO_MEND_HOLD=$(ECO_MEND_HOLD) \
-	  SPEF_RULES=$(SPEF_RULES) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))
+	  ECO_TREE_TARGET=$(ECO_TREE_TARGET) ECO_TREE_ROUNDS=$(ECO_TREE_ROUNDS)
+	cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_eco_main.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_eco_main.sdc
+
+# The main round's inputs by content, so that a change to the mend rounds
+# alone starts from the main round's result
+ECO_MAIN_STAMP  = $(ECO_RESULTS)/eco_main_inputs.txt
+ECO_MAIN_INPUTS = $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_DRIVE_CELL) $(ECO_DRIVE_SLEW) \
+                  $(ECO_MACRO_SLEW) $(ECO_MACRO_CAP) $(ECO_ANTENNA_ROUNDS) \
+                  $(ECO_TREE_ROOT) $(ECO_TREE_CELL) $(ECO_TREE_TARGET) $(ECO_TREE_ROUNDS)
+
+# The main round, then the mend rounds on its result. The final report and
+# the GDS then run as for the base.
+eco-round:
+	mkdir -p $(ECO_RESULTS)
+	@main="$$(cat $(ECO_SOURCE)/6_final.odb flow/eco.tcl flow/eco_common.tcl flow/scripts/extract_corners.tcl | sha1sum | cut -c1-40) $(ECO_MAIN_INPUTS)"; \
+	if [ -f $(ECO_RESULTS)/6_eco_main.odb ] && [ "$$(cat $(ECO_MAIN_STAMP) 2>/dev/null)" = "$$main" ]; then \
+	  echo "eco-round: the main round's result is up to date with its inputs"; \
+	else \
+	  rm -f $(ECO_MAIN_STAMP); \
+	  $(MAKE) --no-print-directory eco-main || exit 1; \
+	  echo "$$main" > $(ECO_MAIN_STAMP); \
+	fi
+	cp $(ECO_RESULTS)/6_eco_main.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_eco_main.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	rm -f $(ECO_MEND_DONE)
+	for round in $$(seq 0 $(ECO_MEND_ROUNDS)); do \
+	  mkdir -p $(ECO_SPEF_DIR)/mend_$$round; \
+	  $(ECO_ORFS) run RUN_SCRIPT=flow/scripts/extract_corners.tcl RUN_LOG_NAME_STEM=6_eco_mend_extract_$$round \
+	    SPEF_RULES=$(SPEF_RULES) SPEF_DIR=$(abspath $(ECO_SPEF_DIR))/mend_$$round \
+	    EXTRACT_ODB=$(abspath $(ECO_RESULTS))/6_1_fill.odb || exit 1; \
+	  $(ECO_ORFS) run RUN_SCRIPT=flow/eco_mend.tcl RUN_LOG_NAME_STEM=6_eco_mend_$$round \
+	    ECO_MEND_ROUND=$$round ECO_MEND_ROUNDS=$(ECO_MEND_ROUNDS) ECO_MEND_HOLD=$(ECO_MEND_HOLD) \
+	    ECO_MEND_SPEF_SLOW=$(abspath $(ECO_SPEF_DIR))/mend_$$round/$(DESIGN)_slow_1p08V_125C.spef \
+	    ECO_MEND_SPEF_FAST=$(abspath $(ECO_SPEF_DIR))/mend_$$round/$(DESIGN)_fast_1p32V_m40C.spef \
+	    ECO_MEND_DONE=$(abspath $(ECO_MEND_DONE)) \
+	    ECO_DRIVE_CELL=$(ECO_DRIVE_CELL) ECO_DRIVE_SLEW=$(ECO_DRIVE_SLEW) \
+	    ECO_MACRO_SLEW=$(ECO_MACRO_SLEW) ECO_MACRO_CAP=$(ECO_MACRO_CAP) \
+	    ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) || exit 1; \
+	  if [ -f $(ECO_MEND_DONE) ]; then cat $(ECO_MEND_DONE); break; fi; \
+	done
+	test -f $(ECO_MEND_DONE)
 	$(ECO_ORFS) do-6_report
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-gds

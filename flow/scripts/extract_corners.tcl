@@ -2,7 +2,12 @@
 # extract_corners.tcl    Routed parasitics at the slow, typical and fast corners
 # ==============================================================================
 
-read_db $::env(RESULTS_DIR)/6_final.odb
+# The stage's final database, or EXTRACT_ODB (an ECO mend round's input)
+if { [info exists ::env(EXTRACT_ODB)] } {
+  read_db $::env(EXTRACT_ODB)
+} else {
+  read_db $::env(RESULTS_DIR)/6_final.odb
+}
 
 # Via resistances from the technology LEF
 #

@@ -1,0 +1,73 @@
+# ==============================================================================
+# eco_mend.tcl    One mend round on the ECO's own routing
+# ==============================================================================
+
+# The ECO round times new and rerouted nets from their pins' box, and
+# nothing timed the layout after its last routing: run 016's round ended at
+# +0.06 ns of hold on that reading, and sign-off found -0.056 ns at four
+# SRAM data inputs and an SRAM output at 76.1 fF (limit 64) that had read
+# 40.6 fF before the round. A mend round reads the ECO's result with its own
+# extraction (flow/scripts/extract_corners.tcl, as sign-off extracts), times
+# it at the slow and fast corners, and mends only what is under or over its
+# bar: a delay cell on each hold endpoint under ECO_MEND_HOLD (ns), and a
+# strong buffer at each SRAM net over ECO_MACRO_SLEW or ECO_MACRO_CAP. It
+# then legalizes, routes and repairs antennas as the ECO round does, and
+# writes the result in the ECO round's place. The extraction runs in a
+# session of its own: the router, run after an extraction in the same
+# session, stopped on wires that the extraction had reordered (DRT-1010,
+# "unsupported non-orthogonal wire", on nets that no step had touched).
+#
+# With nothing to mend, or at the last round (ECO_MEND_ROUND equal to
+# ECO_MEND_ROUNDS), the round only reports, and writes ECO_MEND_DONE.
+
+set round         $::env(ECO_MEND_ROUND)
+set eco_odb       $::env(RESULTS_DIR)/6_1_fill.odb
+set eco_spef_slow $::env(ECO_MEND_SPEF_SLOW)
+set eco_spef_fast $::env(ECO_MEND_SPEF_FAST)
+source [file join [file dirname [info script]] eco_common.tcl]
+
+append drive_prefix _mend$round
+append hold_prefix  _mend$round
+
+set sram_over [sram_nets_over]
+set hold_left [hold_endpoints $::env(ECO_MEND_HOLD)]
+puts [format "mend check %d: %d SRAM nets over the bars, %d hold endpoints under %s ns" \
+        $round [dict size $sram_over] [expr { [llength $hold_left] / 2 }] $::env(ECO_MEND_HOLD)]
+foreach {endpoint slack} $hold_left {
+  puts [format "  hold %s %.3f ns" [get_full_name $endpoint] $slack]
+}
+
+if { [dict size $sram_over] + [llength $hold_left] == 0 || $round >= $::env(ECO_MEND_ROUNDS) } {
+  set done [open $::env(ECO_MEND_DONE) w]
+  if { [dict size $sram_over] + [llength $hold_left] == 0 } {
+    puts $done "mend check $round: nothing to mend"
+  } else {
+    puts $done [format "mend check %d: still open after %d rounds: %d SRAM nets, %d hold endpoints" \
+                  $round $round [dict size $sram_over] [expr { [llength $hold_left] / 2 }]]
+  }
+  close $done
+  exit
+}
+
+set cells_before [cell_snapshot]
+remove_fillers
+global_route -start_incremental
+dict for {name ends} $sram_over {
+  drive_buffer {*}$ends
+}
+# The buffers change the timing, so hold is read again before the delay cells
+set delays [hold_delay_cells [hold_endpoints $::env(ECO_MEND_HOLD)]]
+puts "mend round $round: [dict size $sram_over] SRAM net buffers, $delays delay cells"
+
+report_worst_slack -max
+report_worst_slack -min
+
+legalize_changes $cells_before
+destroy_touched_wires $cells_before
+global_route -end_incremental
+detailed_route {*}$route_args
+antenna_rounds
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+write_db  $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
