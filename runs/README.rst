@@ -194,3 +194,13 @@ corner. A dash means that the stage was not reached.
      - 0
      - 0 antenna nets; B_WEN and B_MEN slew 1.375 ns
      - -
+   * - 016 mend trial
+     - a mend round (flow/eco_mend.tcl of 27f08c8) on run 016's ECO
+       result, its own build
+     - mend, no GDS
+     - +0.289 (sign-off --only)
+     - 0
+     - +0.031 fast (sign-off --only)
+     - 0
+     - 0 (router), 0 antenna nets (router); worst bank output 47.86 fF
+     - -
