@@ -203,7 +203,7 @@ columns. The covers name the runs that measure them.
        and the ECO's tree balance, run 016: clock pin slew 131.5 ps, port
        skew 0.143 ns, clocks group pass; the clock tree check passes
        in every mode and corner (core 2.597 ns and 0.465 ns at the slow
-       corner in mode_a)
+       corner in mode_a). Run 017: the same figures, clocks group pass
    * - CR-2
      - The routed wire round the state RAMs is longer than the placement
        estimate, so 3 state RAM address pins see 0.631 ns against the
@@ -218,7 +218,10 @@ columns. The covers name the runs that measure them.
        at 0.603 ns and one bank output at 65.5 fF. Run 016, with the ECO's
        per-corner extraction and buffers at SRAM pins: every SRAM input
        slew passes (worst 0.4015 ns), one bank output at 76.1 fF (bank_0
-       A_DOUT[36], 40.6 fF before the ECO's own rerouting); open
+       A_DOUT[36], 40.6 fF before the ECO's own rerouting). Run 017, with
+       the ECO's mend rounds on the extraction of its own routing (6 bank
+       outputs over 48 fF get a buffer at the pin): electrical group pass,
+       worst SRAM input slew 0.4015 ns, worst SRAM output load 47.86 fF
    * - CR-3
      - One round of antenna repair in the ECO leaves 7 nets over the ratio
        (worst 372 against 200, run 011), since its reroute makes new ones.
@@ -226,7 +229,8 @@ columns. The covers name the runs that measure them.
      - The ECO repeats antenna repair and detailed routing until no net is
        over the ratio, within 4 rounds.
      - sign-off antenna group: run 013, 0 nets after two rounds; run 016,
-       0 nets after three
+       0 nets after three; run 017, 0 nets after three, and none after its
+       mend round
    * - CR-4
      - An SRAM input's hold time is about 1.0 ns at the slow corner. The
        general hold repair puts its delay cells on the first driver that the
@@ -241,7 +245,11 @@ columns. The covers name the runs that measure them.
        -0.131 ns, from the global-route repair. Run 016, with the step at
        global routing too: no delay cell on the 100 worst mode_a setup
        paths, setup +0.289 ns; hold misses by 0.056 ns at four SRAM data
-       inputs after the ECO's tree balance, open
+       inputs after the ECO's tree balance. Run 017, whose ECO mend round
+       puts a delay cell at each SRAM data input under 0.03 ns on the
+       extraction of its own routing (8 pins, each with over 8 ns of setup
+       slack): hold +0.031 ns fast, +0.079 ns typical, +0.154 ns slow, no
+       delay cell on the 100 worst mode_a setup paths, setup +0.289 ns
    * - CR-5
      - The flow's SDC retyped the clocks, resets and FIFO exceptions of the
        mode files, so the layout and sign-off could time different
@@ -298,4 +306,5 @@ them. Each case is kept below with the same columns.
        packets pass; every clk_800 low phase at the core tree is 4.598 ns
        (slow) against 4.6875 ns, a miss listed in signoff/pending. Run 016: the
        same, 4.5861 ns at the tree root and 4.6207 ns at a register clock
-       pin at the slow corner, switches within 84.06 ns, packets correct
+       pin at the slow corner, switches within 84.06 ns, packets correct.
+       Run 017: the same, 4.6208 ns at the register clock pin

@@ -12,10 +12,10 @@ clock and reset sources at the chip top.
 
 The block is flat, with one level (ishizuchi_ct). Its outline is
 2529.6 um by 1697.2 um, and it holds eight SRAM macros. Figures in this
-document come from run 016, the make signoff of commit b5476f4, which is
-release 1.0, unless a figure names another run. Release 1.0 is not signed
-off: hold misses by up to 0.056 ns at four SRAM data inputs and one bank
-output drives 76.1 fF against 64 fF, as the README's targets table shows.
+document come from run 017, the make signoff of commit 27f08c8, which is
+release 1.1, unless a figure names another run. Release 1.1 is signed off
+(SIGNOFF PASS); one own check is open, the rate switch on the routed
+netlist (section 4), as the README's targets table shows.
 
 2 Views
 =======
@@ -62,7 +62,7 @@ and how each is made.
        budgets written as numbers and the reason beside every exception; it
        is built after the sign-off run, whose parasitics it reads
 
-Each view has a check of its own. The table gives the results on run 016.
+Each view has a check of its own. The table gives the results on run 017.
 
 .. list-table::
    :header-rows: 1
@@ -70,12 +70,12 @@ Each view has a check of its own. The table gives the results on run 016.
 
    * - Check
      - Method
-     - Result (run 016)
+     - Result (run 017)
    * - ``make check-handoff-sdc``
      - each SDC read fresh with the layout, the corner's Liberty and
        sign-off's SPEF; worst setup and hold slack against sign-off's,
        per mode and corner, within 10 ps
-     - pass, 54 figures, largest difference 1.9 ps (mode_b slow setup)
+     - pass, 54 figures, largest difference 3.1 ps (mode_b slow setup)
    * - ``make check-views`` (timing)
      - each Liberty view in a small top with the same numeric port budgets,
        against the flat layout with SPEF, per port group, within 20 ps
@@ -156,12 +156,12 @@ extraction.
      - 0.238
    * - link (link_clk)
      - 1.160
-     - 0.100
+     - 0.105
      - 0.492
-     - 0.054
+     - 0.058
 
 Insertion counts from the rate clock's port, and skew includes the SRAMs'
-clock pins (``make check-clock-tree``, run 016). Both trees are within the
+clock pins (``make check-clock-tree``, run 017). Both trees are within the
 specification's 2.7 ns and 0.6 ns. The Liberty views carry the insertion in
 their arcs, so the top balances its own registers against them.
 
@@ -196,10 +196,10 @@ RTL over 16 random phases.
      - correct
 
 The same simulation on the routed netlist (``make switch-sim-netlist``, run
-016, the delays of sign-off's extraction written into the netlist) switches
+017, the delays of sign-off's extraction written into the netlist) switches
 within 84.06 ns at the slow corner and 82.71 ns at the fast corner, with
 correct packets. Every clk_800 low phase at the core tree is short of
-4.6875 ns: 4.5861 ns at the tree root and 4.6207 ns at a register clock pin
+4.6875 ns: 4.5861 ns at the tree root and 4.6208 ns at a register clock pin
 at the slow corner, 4.6472 ns and 4.6605 ns at the fast corner. No phase
 near a switch is shorter than the rest. The clock OR, the test mux and the
 clock gate at the tree root rise and fall with different delays, so a board
@@ -287,7 +287,7 @@ block's sign-off. rate_sel, core_rst_n and link_rst_n are asynchronous.
 The supply pins VDD and VSS are horizontal TopMetal2 straps across the full
 width of the block. The static IR drop limit of 3% per rail is shared
 between the block and the chip grid, since their drops add. The table gives
-the block's share in run 016, with every strap fed at the block edge.
+the block's share in run 017, with every strap fed at the block edge.
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +307,7 @@ the block's share in run 016, with every strap fed at the block edge.
      - 2.9%
 
 Power at the typical corner with the bench's sustained workload is
-84.63 mW (run 016).
+84.64 mW (run 017).
 
 The process and temperature monitor's keep-out at the north-east corner,
 from (2379.6, 1547.22) to (2529.6, 1697.22) um, has no cells and no routing
@@ -319,7 +319,7 @@ on Metal1 to Metal5. TopMetal1 and TopMetal2 cross it.
 Scan uses 8 chains from scan_in[7:0] to scan_out[7:0], enabled by scan_en
 with test_mode high. In test_mode both clock trees take scan_clk, and each
 domain's reset comes straight from its port, so the resets must stay
-inactive during shift. The table gives the chains (run 016, ``make scan-sim``).
+inactive during shift. The table gives the chains (run 017, ``make scan-sim``).
 
 .. list-table::
    :header-rows: 1

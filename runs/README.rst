@@ -204,3 +204,15 @@ corner. A dash means that the stage was not reached.
      - 0
      - 0 (router), 0 antenna nets (router); worst bank output 47.86 fF
      - -
+   * - 017
+     - 27f08c8 (release 1.1), make signoff from a clean clone, nothing
+       changed in the clone while it ran; stages to the routed base reused
+       from run 016 (same inputs); signoff run --release on the same build
+     - ECO with mend rounds, GDS, views, sign-off in all modes (SIGNOFF
+       PASS), hand-off and view checks, own checks
+     - +0.289 (sign-off)
+     - 0
+     - +0.031 fast (sign-off)
+     - 0
+     - 0 (router), 0 antenna nets, deck clean
+     - 1.0299e+06 (sign-off figure)

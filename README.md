@@ -10,58 +10,52 @@ double buffer of four SRAM banks and reads it back time-major as packets of
 cells and eight SRAM macros, clocked at 106.67 MHz (mode_a) or 85.33 MHz
 (mode_b) through a glitch-free clock mux, with scan shift at 25 MHz.
 
-![floorplan of run 016's layout: SRAM macros, the monitor keep-out and the cells shaded by unit](runs/floorplan.png)
+![floorplan of run 017's layout: SRAM macros, the monitor keep-out and the cells shaded by unit](runs/floorplan.png)
 
 The floorplan picture (runs/floorplan.png, `make floorplan-picture`) shows
-run 016's layout. Synthesis keeps unit names only on registers and macros, so
+run 017's layout. Synthesis keeps unit names only on registers and macros, so
 each unnamed logic cell is shaded with the unit of its nearest named
 neighbours through signal nets. runs/layout.png is the all-layer picture.
 
-## Release 1.0
+## Release 1.1
 
-**Release 1.0 is commit b5476f4. It is not signed off.**
+**Release 1.1 is commit 27f08c8. It is signed off, with one own check open.**
 `signoff run signoff/ishizuchi_ct.toml -D variant=eco --release` on that
-commit's `make signoff` (run 016, a clean clone with nothing changed while it
+commit's `make signoff` (run 017, a clean clone with nothing changed while it
 ran; the release run used the same build) ends with
-`SIGNOFF FAIL ishizuchi_ct (not signed off): 28 passed; failed: slack,
-electrical`; make signoff's own sign-off run ends with the same failures
-(27 passed, its record group not applicable). The figures below come from run 016 and commit b5476f4 unless a
-row names another run (the run 016 record).
+`SIGNOFF PASS ishizuchi_ct: 30 passed; not applicable: frozen, rebuilt,
+levels, faults`; make signoff's own sign-off run ends with
+`SIGNOFF PASS ishizuchi_ct: 29 passed` (its record group, which writes
+runs/signoff.csv, not applicable). Run 017 reused run 016's stages up to the
+routed base, whose input files are the same in content, and ran the ECO and
+everything after it anew (the run 017 record says how). The figures below
+come from run 017 and commit 27f08c8 unless a row names another run.
 
-- Closed in run 016: setup in every mode and corner (mode_a +0.289 ns at the
-  slow corner), clock pin slew (131.5 ps at typical against 150) and
-  core_clk port skew (0.143 ns against 0.5), every SRAM input slew (worst
-  0.4015 ns against 0.595), antenna (0 nets after three ECO rounds), DRC,
-  LVS, IR, power, the lock, the outline goal, and the other sign-off groups
-  (28 pass).
-- Open in run 016, each with its cause:
-  - hold at four SRAM data inputs, worst -0.056 ns at the fast corner
-    (u_lane_0.u_state_update_x.write_data[30] to the lane 0 pol X RAM's
-    B_DIN[30]) and -0.010 ns at the slow corner (bank_3 A_DIN[23]): the
-    ECO's tree balance delays the SRAMs' own clock branches, and the ECO
-    round does not time hold again on the extraction of its last routing;
-  - one bank output's load, u_corner_turn.u_bank_0 A_DOUT[36] 76.1 fF
-    against 64 at the slow corner: under the ECO's buffering threshold on
-    the routed base (40.6 fF), over the limit after the round's routing,
-    which nothing checks again;
-  - the rate switch on the routed netlist (own check): every clk_800 low
-    phase of core_clk is 4.5861 ns at the tree root at the slow corner
-    against 4.6875, as the clock OR, the test mux and the clock gate rise and
-    fall with different delays; with a source at exactly 50%, both phases
-    reach 4.6875 ns only if those delays are equal (signoff/pending).
-- Trial on run 016's layout: a second ECO round closes hold (slack 63 of 63
-  in an `--only` sign-off run) but its fanout repair puts a buf_1 on the
-  906 um net to the lane 1 pol Y RAM's B_WEN and B_MEN (1.375 ns against
-  0.595). No make signoff has a second round.
+- Closed in run 017, beside what run 016 closed: hold in every mode and
+  corner (+0.031 ns fast, +0.079 ns typical, +0.154 ns slow; run 016:
+  -0.056 ns at four SRAM data inputs) and the SRAM output loads (worst
+  47.86 fF against 64; run 016: bank_0 A_DOUT[36] at 76.1 fF). The ECO now
+  ends with mend rounds, each timed on an extraction of the routing before
+  it: one round put a delay cell at 8 SRAM data inputs under 0.03 ns and a
+  buffer at 6 bank outputs over 48 fF, and the next found nothing to mend.
+- Open: the rate switch on the routed netlist (own check): every clk_800
+  low phase of core_clk is 4.5861 ns at the tree root at the slow corner
+  against 4.6875, as the clock OR, the test mux and the clock gate rise and
+  fall with different delays; with a source at exactly 50%, both phases
+  reach 4.6875 ns only if those delays are equal (signoff/pending).
+
+Release 1.0 (commit b5476f4, run 016) was not signed off: it missed hold
+by 0.056 ns at four SRAM data inputs and one bank output's load (76.1 fF),
+both left by its ECO round after its own timing (the run 016 record).
 
 signoff/pending holds one row, the rate switch on the routed netlist: with a
 source at exactly 50% duty, both core_clk phases reach 4.6875 ns only if the
 root path's rise and fall delays are equal, and its clock OR and test mux
 lengthen the high phase by 0.077 ns and 0.053 ns at the slow corner
-(measured on run 013's layout, whose root path is the same). The hold and
-load misses have no pending row, so sign-off fails on them. The table gives
-each target against the measured result and the run that gave it. runs/signoff.csv holds the figures that
-`signoff run --record` wrote in run 016.
+(measured on run 013's layout, whose root path is the same). The table gives
+each target against the measured result and the run that gave it.
+runs/signoff.csv holds the figures that `signoff run --record` wrote in run
+017.
 
 **RTL freeze** is declared at commit 1b88eec, and the outline is frozen with
 it. Later RTL changes need a reason from a report, a review finding or a
@@ -69,29 +63,29 @@ failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained input rate (`sustained_beats_per_kcycle`) | at least 833 | 833.3 | run 016 (b5476f4), sign-off bench, run test=workload |
-| Bench, coverage, mutants | 12 runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass; lines 100%, branches 99.4%; mutants 100% and 95% | run 016 (b5476f4), sign-off; doc/verification.rst |
-| Rate switch on the RTL: shortest core_clk phase | at least 4.6875 ns | 4.6875 ns (19 passed, 0 failed) | run 016 (b5476f4), `make switch-sim`, 16 seeds |
-| Rate switch on the RTL: switch time | at most 8 clk_640 cycles (93.75 ns) | 84.04 ns | run 016 (b5476f4), `make switch-sim`, 16 seeds |
-| Rate switch on the routed netlist: shortest core_clk phase | at least 4.6875 ns | 4.5861 ns slow, 4.6472 ns fast at the tree root (4.6207 and 4.6605 ns at a register clock pin), every clk_800 low phase, from the clock path's unequal rise and fall delays; miss | run 016 (b5476f4), `make switch-sim-netlist` |
-| Rate switch on the routed netlist: switch time, packets | at most 93.75 ns; correct | 84.06 ns slow, 82.71 ns fast; correct at both corners | run 016 (b5476f4), `make switch-sim-netlist` |
-| Cells at synthesis | plan corrected to about 54,000 | 54,012 logic cells | run 016 (b5476f4), sign-off size |
-| Outline (die area) | at most 4,300,000 um2 | 4,293,288 um2 | run 016 (b5476f4), sign-off goals |
-| Starting utilization | 53% | 52.9% at the floorplan, 58.8% on the final layout | run 016 (b5476f4), `make ci-floorplan-final` in make signoff |
-| Setup slack, routed, slow corner | at least 0 | mode_a +0.289 ns, mode_b +0.915 ns, shift +8.215 ns | run 016 (b5476f4), sign-off |
-| Hold slack, routed | at least 0 | -0.056 ns fast, -0.024 ns typical, -0.010 ns slow, all modes (4 SRAM data inputs); miss | run 016 (b5476f4), sign-off |
-| Clock items (tree, port skew, clock pin slew at typical) | tree built; port skew at most 0.5 ns; slew at most 150 ps | pass: core_clk port skew 0.143 ns, link_clk 0.030 ns; slew 131.5 ps, 0 of 6815 pins over | run 016 (b5476f4), sign-off |
-| Electrical (slew, capacitance, fanout, port buffers) | Liberty's limits, fanout 8, a buffer at each switching port | slew, fanout and port buffers pass (worst SRAM input 0.4015 ns of 0.595); bank_0 A_DOUT[36] 76.1 fF (at most 64); miss | run 016 (b5476f4), sign-off |
-| Core tree insertion, skew, slow | at most 2.7 ns, 0.6 ns | pass: 2.597 ns, 0.465 ns (mode_a); 2.577 ns, 0.465 ns (mode_b); 2.381 ns, 0.465 ns (shift) | run 016 (b5476f4), `make check-clock-tree` (sign-off's extraction) |
-| Core tree insertion, skew, fast | at most 2.7 ns, 0.6 ns | pass: 1.206 ns, 0.238 ns (mode_a); 1.199 ns, 0.238 ns (mode_b); 1.111 ns, 0.238 ns (shift) | run 016 (b5476f4), `make check-clock-tree` |
-| Link tree insertion, skew, slow | at most 2.7 ns, 0.6 ns | pass: 1.160 ns, 0.100 ns (mode_a, mode_b); 1.412 ns, 0.100 ns (shift) | run 016 (b5476f4), `make check-clock-tree` |
-| Static IR drop | at most 3% per rail | 0.097% VDD, 0.080% VSS | run 016 (b5476f4), sign-off |
-| Router violations, LVS | none | 0, clean | run 016 (b5476f4), sign-off |
-| Antenna | none | 0 nets | run 016 (b5476f4), sign-off |
-| DRC (kit deck, no waiver) | clean | clean, 862 rules in make signoff's run, 590 in the release run (density not checked by either) | run 016 (b5476f4), sign-off |
-| Power (workload, typical) | none | 84.63 mW | run 016 (b5476f4), sign-off |
-| Hand-off SDC against sign-off | within 10 ps | within 1.9 ps, every mode and corner (54 figures) | run 016 (b5476f4), `make check-handoff-sdc` |
-| Liberty views against the flat layout | within 20 ps | within 2.1 ps, every mode, slow and fast; LEF pin sides and keep-out pass | run 016 (b5476f4), `make check-views` |
+| Sustained input rate (`sustained_beats_per_kcycle`) | at least 833 | 833.3 | run 017 (27f08c8), sign-off bench, run test=workload |
+| Bench, coverage, mutants | 12 runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass; lines 100%, branches 99.4%; mutants 100% and 95% | run 017 (27f08c8), sign-off; doc/verification.rst |
+| Rate switch on the RTL: shortest core_clk phase | at least 4.6875 ns | 4.6875 ns (19 passed, 0 failed) | run 017 (27f08c8), `make switch-sim`, 16 seeds |
+| Rate switch on the RTL: switch time | at most 8 clk_640 cycles (93.75 ns) | 84.04 ns | run 017 (27f08c8), `make switch-sim`, 16 seeds |
+| Rate switch on the routed netlist: shortest core_clk phase | at least 4.6875 ns | 4.5861 ns slow, 4.6472 ns fast at the tree root (4.6208 and 4.6605 ns at a register clock pin), every clk_800 low phase, from the clock path's unequal rise and fall delays; miss | run 017 (27f08c8), `make switch-sim-netlist` |
+| Rate switch on the routed netlist: switch time, packets | at most 93.75 ns; correct | 84.06 ns slow, 82.71 ns fast; correct at both corners | run 017 (27f08c8), `make switch-sim-netlist` |
+| Cells at synthesis | plan corrected to about 54,000 | 54,012 logic cells | run 017 (27f08c8), sign-off size |
+| Outline (die area) | at most 4,300,000 um2 | 4,293,288 um2 | run 017 (27f08c8), sign-off goals |
+| Starting utilization | 53% | 52.9% at the floorplan, 58.8% on the final layout | run 017 (27f08c8), `make ci-floorplan-final` in make signoff |
+| Setup slack, routed, slow corner | at least 0 | mode_a +0.289 ns, mode_b +0.913 ns, shift +8.215 ns | run 017 (27f08c8), sign-off |
+| Hold slack, routed | at least 0 | +0.031 ns fast, +0.079 ns typical, +0.154 ns slow, all modes (run 016: -0.056 ns fast at 4 SRAM data inputs) | run 017 (27f08c8), sign-off |
+| Clock items (tree, port skew, clock pin slew at typical) | tree built; port skew at most 0.5 ns; slew at most 150 ps | pass: core_clk port skew 0.143 ns, link_clk 0.033 ns, scan_clk 0.706 ns (at most 1.2); slew 131.4 ps, 0 of 6815 pins over | run 017 (27f08c8), sign-off |
+| Electrical (slew, capacitance, fanout, port buffers) | Liberty's limits, fanout 8, a buffer at each switching port | pass: worst SRAM input slew 0.4015 ns of 0.595, worst SRAM output load 47.86 fF of 64 (run 016: bank_0 A_DOUT[36] 76.1 fF) | run 017 (27f08c8), sign-off |
+| Core tree insertion, skew, slow | at most 2.7 ns, 0.6 ns | pass: 2.597 ns, 0.465 ns (mode_a); 2.577 ns, 0.465 ns (mode_b); 2.381 ns, 0.465 ns (shift) | run 017 (27f08c8), `make check-clock-tree` (sign-off's extraction) |
+| Core tree insertion, skew, fast | at most 2.7 ns, 0.6 ns | pass: 1.206 ns, 0.238 ns (mode_a); 1.199 ns, 0.238 ns (mode_b); 1.111 ns, 0.238 ns (shift) | run 017 (27f08c8), `make check-clock-tree` |
+| Link tree insertion, skew, slow | at most 2.7 ns, 0.6 ns | pass: 1.160 ns, 0.105 ns (mode_a, mode_b); 1.412 ns, 0.105 ns (shift) | run 017 (27f08c8), `make check-clock-tree` |
+| Static IR drop | at most 3% per rail | 0.097% VDD, 0.080% VSS | run 017 (27f08c8), sign-off |
+| Router violations, LVS | none | 0, clean | run 017 (27f08c8), sign-off |
+| Antenna | none | 0 nets | run 017 (27f08c8), sign-off |
+| DRC (kit deck, no waiver) | clean | clean, 862 rules in make signoff's run, 590 in the release run (density not checked by either) | run 017 (27f08c8), sign-off |
+| Power (workload, typical) | none | 84.64 mW | run 017 (27f08c8), sign-off |
+| Hand-off SDC against sign-off | within 10 ps | within 3.1 ps, every mode and corner (54 figures) | run 017 (27f08c8), `make check-handoff-sdc` |
+| Liberty views against the flat layout | within 20 ps | within 2.1 ps, every mode, slow and fast; LEF pin sides and keep-out pass | run 017 (27f08c8), `make check-views` |
 
 The block is flat, so there is no hierarchy to time flat.
 
