@@ -114,6 +114,14 @@ A_DOUT[59], at most 64); clock pin slew 131.42 ps at typical (0 of 6815
 pins over 150); core_clk port skew 0.1425 ns at the slow corner; power
 84.64 mW; IR 0.097% VDD, 0.080% VSS; die area 4,293,288 um2.
 
+At the SRAM pins (flow/scripts/macro_pin_nets.py on the release run's slow
+extraction), the ten highest bank output loads are 43.3 to 47.5 fF, each
+on 193 to 257 um of route to one load; the six outputs that the mend round
+buffered are not among them, as each now drives the buf_8 beside its pin.
+The slowest SRAM inputs are as in run 016: lane 1 pol Y B_WEN and B_MEN at
+0.4015 ns (one sg13g2_buf_4 over 952 um), then state RAM addresses at 0.26
+to 0.40 ns, each from a buf_8 over 1036 to 1268 um.
+
 3 Classes, before and after
 ===========================
 
