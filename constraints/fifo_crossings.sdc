@@ -14,14 +14,19 @@ set fifo_storage       [get_cells u_async_fifo.storage*]
 set core_reset         [get_cells u_core_reset_sync.release_stage*]
 set link_reset         [get_cells u_link_reset_sync.release_stage*]
 
-# Gray write pointer into its link_clk synchronizer. One bit changes per
-# write, so the bound only has to keep the skew between bits under a period.
-set_max_delay $link_clk_period -ignore_clock_latency -from [get_clocks core_clk] -to $write_pointer_seen
+# Each Gray pointer is bounded by the shorter of the two periods. One bit
+# changes per step, and the bits must arrive within one step of each other,
+# so the bound may exceed neither the capturing period nor the launching
+# clock's, which sets how soon the next step can follow.
+set gray_pointer_bound [expr { min($core_clk_period, $link_clk_period) }]
+
+# Gray write pointer into its link_clk synchronizer
+set_max_delay $gray_pointer_bound -ignore_clock_latency -from [get_clocks core_clk] -to $write_pointer_seen
 # No hold relation between unrelated edges.
 set_false_path -hold -from [get_clocks core_clk] -to $write_pointer_seen
 
-# Gray read pointer into its core_clk synchronizer, as above.
-set_max_delay $core_clk_period -ignore_clock_latency -from [get_clocks link_clk] -to $read_pointer_seen
+# Gray read pointer into its core_clk synchronizer
+set_max_delay $gray_pointer_bound -ignore_clock_latency -from [get_clocks link_clk] -to $read_pointer_seen
 # No hold relation between unrelated edges.
 set_false_path -hold -from [get_clocks link_clk] -to $read_pointer_seen
 

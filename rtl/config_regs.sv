@@ -6,6 +6,7 @@
 module config_regs (
   input  logic                   clock,
   input  logic                   reset_n,
+  input  logic                   scan_en,
 
   // stage 0
   input  logic                   beat_first,
@@ -80,6 +81,34 @@ module config_regs (
   // Shadow registers
   // ==========================================================================
 
+  // The shadows load only on configuration writes, so they run on clocks
+  // gated by the write strobes rather than on the free clock. Every gate in
+  // this block also opens while the reset is asserted. The registers then
+  // clear on clock edges like those on the free clock, which a simulation
+  // that holds the reset from time zero needs, since it sees no reset edge.
+
+  logic scalar_enable;
+  logic first_channel_enable;
+  logic scalar_clock;
+  logic first_channel_clock;
+
+  assign scalar_enable        = config_write || !reset_n;
+  assign first_channel_enable = write_first_channel || !reset_n;
+
+  clock_gate u_scalar_gate (
+    .clock       (clock),
+    .enable      (scalar_enable),
+    .test_enable (scan_en),
+    .gated_clock (scalar_clock)
+  );
+
+  clock_gate u_first_channel_gate (
+    .clock       (clock),
+    .enable      (first_channel_enable),
+    .test_enable (scan_en),
+    .gated_clock (first_channel_clock)
+  );
+
   logic [15:0]       shadow_gain_target;
   logic [3:0]        shadow_integration_shift;
   logic [4:0]        shadow_group_count;
@@ -88,7 +117,7 @@ module config_regs (
   logic [31:0]       shadow_sample_count;
   logic [23:0][15:0] shadow_first_channel;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge scalar_clock or negedge reset_n) begin
     if (!reset_n) begin
       shadow_gain_target       <= RESET_GAIN_TARGET;
       shadow_integration_shift <= RESET_INTEGRATION;
@@ -96,7 +125,7 @@ module config_regs (
       shadow_station           <= '0;
       shadow_beam              <= '0;
       shadow_sample_count      <= '0;
-    end else if (config_write) begin
+    end else begin
       case (config_address)
         ADDRESS_GAIN_TARGET:  shadow_gain_target       <= config_value[15:0];
         ADDRESS_INTEGRATION:  shadow_integration_shift <= config_value[3:0];
@@ -110,10 +139,10 @@ module config_regs (
   end
 
   for (genvar group = 0; group < GROUPS; group++) begin : gen_shadow_first_channel
-    always_ff @(posedge clock or negedge reset_n) begin
+    always_ff @(posedge first_channel_clock or negedge reset_n) begin
       if (!reset_n) begin
         shadow_first_channel[group] <= 16'(8 * group);
-      end else if (write_first_channel && (write_group == 5'(group))) begin
+      end else if (write_group == 5'(group)) begin
         shadow_first_channel[group] <= config_value[15:0];
       end
     end
@@ -191,12 +220,23 @@ module config_regs (
   // Set store
   // ==========================================================================
 
+  // Each set loads once a frame at most, on its own gated clock
   for (genvar index = 0; index < 2; index++) begin : gen_set
     logic load;
+    logic set_enable;
+    logic set_clock;
 
-    assign load = apply_update && (current_index != 1'(index));
+    assign load       = apply_update && (current_index != 1'(index));
+    assign set_enable = load || !reset_n;
 
-    always_ff @(posedge clock or negedge reset_n) begin
+    clock_gate u_set_gate (
+      .clock       (clock),
+      .enable      (set_enable),
+      .test_enable (scan_en),
+      .gated_clock (set_clock)
+    );
+
+    always_ff @(posedge set_clock or negedge reset_n) begin
       if (!reset_n) begin
         gain_target[index]       <= RESET_GAIN_TARGET;
         integration_shift[index] <= RESET_INTEGRATION;
@@ -206,7 +246,7 @@ module config_regs (
         for (int group = 0; group < GROUPS; group++) begin
           first_channel[index][group] <= 16'(8 * group);
         end
-      end else if (load) begin
+      end else begin
         gain_target[index]       <= shadow_gain_target;
         integration_shift[index] <= shadow_integration_shift;
         group_count[index]       <= shadow_group_count;
@@ -241,12 +281,24 @@ module config_regs (
   assign next_sample_count = take_shadow_count ? shadow_sample_count : following_sample_count;
   assign next_count_after  = take_shadow_count ? shadow_count_after  : following_count_after;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  logic frame_enable;
+  logic frame_clock;
+
+  assign frame_enable = beat_first || !reset_n;
+
+  clock_gate u_frame_gate (
+    .clock       (clock),
+    .enable      (frame_enable),
+    .test_enable (scan_en),
+    .gated_clock (frame_clock)
+  );
+
+  always_ff @(posedge frame_clock or negedge reset_n) begin
     if (!reset_n) begin
       following_sample_count <= '0;
       frame_sample_count     <= '0;
       frame_dropped_beats    <= '0;
-    end else if (beat_first) begin
+    end else begin
       following_sample_count <= next_count_after;
       frame_sample_count     <= next_sample_count;
       frame_dropped_beats    <= dropped_beat_count;

@@ -219,12 +219,27 @@ module corner_turn (
   logic [1:0][15:0]       record_dropped_beats;
   logic [1:0][7:0]        record_dropped_frames;
 
+  // A record loads once a frame, so each buffer's record runs on a clock
+  // gated by its load. The gate also opens while the reset is asserted, so
+  // that the record clears on clock edges like the free registers, which a
+  // simulation that holds the reset from time zero needs.
+
   for (genvar buffer = 0; buffer < 2; buffer++) begin : gen_record
     logic load;
+    logic record_enable;
+    logic record_clock;
 
-    assign load = frame_start && (start_buffer == 1'(buffer));
+    assign load          = frame_start && (start_buffer == 1'(buffer));
+    assign record_enable = load || !reset_n;
 
-    always_ff @(posedge clock or negedge reset_n) begin
+    clock_gate u_record_gate (
+      .clock       (clock),
+      .enable      (record_enable),
+      .test_enable (scan_en),
+      .gated_clock (record_clock)
+    );
+
+    always_ff @(posedge record_clock or negedge reset_n) begin
       if (!reset_n) begin
         record_group_count[buffer]    <= '0;
         record_station[buffer]        <= '0;
@@ -233,7 +248,7 @@ module corner_turn (
         record_first_channel[buffer]  <= '0;
         record_dropped_beats[buffer]  <= '0;
         record_dropped_frames[buffer] <= '0;
-      end else if (load) begin
+      end else begin
         record_group_count[buffer]    <= group_count[tag_word.set];
         record_station[buffer]        <= station[tag_word.set];
         record_beam[buffer]           <= beam[tag_word.set];

@@ -127,6 +127,7 @@ module ishizuchi_ct (
   config_regs u_config_regs (
     .clock               (core_clk),
     .reset_n             (core_reset_n),
+    .scan_en             (scan_en),
     .beat_first          (beat_first),
     .beat_dropped        (beat_dropped),
     .config_write        (config_write),
