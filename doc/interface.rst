@@ -132,7 +132,11 @@ the link interface change and are sampled on the rising edge of ``link_clk``.
      - scan chain outputs
 
 ``test_mode`` and ``scan_en`` are 0 in functional operation. ``scan_out`` is
-0 in the RTL, and the chains are stitched during implementation.
+0 in the RTL, and the chains are stitched during implementation. While
+``scan_en`` is 1 every register shifts on each ``scan_clk`` edge, those
+behind clock gates included. In a capture cycle (``test_mode`` 1,
+``scan_en`` 0) a register behind a clock gate loads only when its gate's
+functional enable is 1, as in operation.
 
 3 Clocks
 ========

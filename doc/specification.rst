@@ -202,9 +202,12 @@ synchronizers between the domains. The Gray pointers cross through two-flop
 synchronizers, and the storage reaches the link-side output register
 directly, because the read side selects an entry only after its write
 pointer has passed both link_clk synchronizer stages. These paths are bounded
-by set_max_delay -ignore_clock_latency of one destination period with
-set_false_path -hold. No clock groups are declared between the two clocks,
-since a group would remove the bounds.
+by set_max_delay -ignore_clock_latency with set_false_path -hold. Each Gray
+pointer is bounded by the shorter of the two periods (8.0 ns in both modes),
+because its bits must arrive within one step of each other and a step can
+follow the last after one launching period. The storage and the reset
+crossings are bounded by one destination period. No clock groups are
+declared between the two clocks, since a group would remove the bounds.
 
 In shift mode both trees carry scan_clk, so paths between the trees are timed
 for hold, and FIFO paths from the short link tree into the long core tree
@@ -326,8 +329,10 @@ builder, whose binary H-tree took nine or ten buffer levels and balancing
 delay buffers, 4.3 ns of insertion in the first routed layout. The script
 puts one buffer beside the test mux and three top buffers under it, then
 the same number of buffer levels on every path to a register, a clock gate
-counting as one level: five levels to the free registers and macros, and
-gate, gate buffer and three levels to each lane's registers. Every net has
+counting as one level: five levels to the free registers and macros,
+gate, gate buffer and three levels to each lane's registers, and one buffer,
+gate, gate buffer and two levels to the registers behind every other gate.
+A gate therefore drives at most 512 registers. Every net has
 at most eight loads, and each net's loads are split into groups of near
 equal size by halving along the longer side of their box, with the next
 buffer at the group's mean place. Below each lane gate, loads that lie both
@@ -346,10 +351,49 @@ Scan uses sg13g2_sdfrbp flops in 8 chains, each within one tree and ordered
 by placement. No chain ends on a synchronizer's first stage. The clock_select
 leg flops and the reset synchronizers stay out of scan, and in test_mode each
 domain's reset comes straight from its port, so a shifted 0 never clears the
-chains. Clock gates are sg13g2_slgcp_1 with scan_en on the test enable, on
-each lane's pipeline, the corner turn's read side and each FIFO entry. The
-platform lists sg13g2_slgcp_1 as a cell not to use, so the flow lifts that
-for this cell alone.
+chains. Clock gates are sg13g2_slgcp_1 with scan_en on the test enable, so
+every gated register shifts with its chain. The platform lists
+sg13g2_slgcp_1 as a cell not to use, so the flow lifts that for this cell
+alone. The gates are listed below with the registers behind each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+     - Registers
+   * - lane pipeline (1 per lane)
+     - a beat at any pipeline stage
+     - about 1,000 a lane
+   * - corner turn read side (1 per buffer)
+     - capture of a read of that buffer
+     - 128
+   * - FIFO entry (8)
+     - write of that entry
+     - 129
+   * - configuration scalars
+     - any configuration write
+     - 81
+   * - configuration first channels
+     - write of a first channel entry
+     - 384
+   * - processing set (2)
+     - load of that set at a first beat after COMMIT
+     - 433
+   * - frame sample count
+     - first beat
+     - 80
+   * - label record (1 per buffer)
+     - frame start into that buffer
+     - 469
+
+The gates in the configuration and label records hold about 2,350 registers
+that load a few times a frame at most. Each of these gates also opens while
+the core reset is asserted, so that its registers clear on clock edges like
+the free registers. A gate's clock pin lies four cells (the gate, its
+buffer and two levels) ahead of its registers' clock pins, so its enable has
+that much less of the period than a register's data. Sign-off's gating check
+times it.
 
 8 Budgets
 =========

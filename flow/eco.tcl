@@ -183,13 +183,7 @@ report_worst_slack -min
 # Legalization, routing and antenna repair
 # ------------------------------------------------------------------------------
 
-legalize_changes $cells_before
-destroy_touched_wires $cells_before
-global_route -end_incremental
-detailed_route {*}$route_args
-write_db $::env(RESULTS_DIR)/6_eco_routed.odb
-antenna_rounds
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+route_changes $cells_before $::env(RESULTS_DIR)/6_eco_routed.odb
 
 # ------------------------------------------------------------------------------
 # Results

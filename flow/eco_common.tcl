@@ -309,6 +309,22 @@ proc antenna_rounds {} {
   puts "antenna repair: $antenna_round rounds"
 }
 
+# The end of every round: legalize the changes, route the touched nets again
+# and repair antennas. A routed database written before the antenna rounds
+# is kept when a name is given.
+proc route_changes { cells_before { routed_db "" } } {
+  global route_args
+  legalize_changes $cells_before
+  destroy_touched_wires $cells_before
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  if { $routed_db ne "" } {
+    write_db $routed_db
+  }
+  antenna_rounds
+  check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+}
+
 # SRAM pins over the bars, each with its net's driver: an input whose slew
 # is over ECO_MACRO_SLEW, an output whose load is over ECO_MACRO_CAP
 proc sram_nets_over {} {

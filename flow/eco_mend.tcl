@@ -62,12 +62,7 @@ puts "mend round $round: [dict size $sram_over] SRAM net buffers, $delays delay 
 report_worst_slack -max
 report_worst_slack -min
 
-legalize_changes $cells_before
-destroy_touched_wires $cells_before
-global_route -end_incremental
-detailed_route {*}$route_args
-antenna_rounds
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+route_changes $cells_before
 
 write_db  $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
