@@ -14,11 +14,12 @@ set fifo_storage       [get_cells u_async_fifo.storage*]
 set core_reset         [get_cells u_core_reset_sync.release_stage*]
 set link_reset         [get_cells u_link_reset_sync.release_stage*]
 
-# Each Gray pointer is bounded by the shorter of the two periods. One bit
-# changes per step, and the bits must arrive within one step of each other,
-# so the bound may exceed neither the capturing period nor the launching
-# clock's, which sets how soon the next step can follow.
-set gray_pointer_bound [expr { min($core_clk_period, $link_clk_period) }]
+# Each Gray pointer is bounded by the shorter of the two periods, less the
+# skew that -ignore_clock_latency leaves out. The bits must arrive within one
+# step of each other, and a step can follow the last after one launching
+# period. The skew allowed is that of each tree, at both ends.
+set tree_skew_limit    0.6
+set gray_pointer_bound [expr { min($core_clk_period, $link_clk_period) - 2 * $tree_skew_limit }]
 
 # Gray write pointer into its link_clk synchronizer
 set_max_delay $gray_pointer_bound -ignore_clock_latency -from [get_clocks core_clk] -to $write_pointer_seen

@@ -308,3 +308,86 @@ them. Each case is kept below with the same columns.
        same, 4.5861 ns at the tree root and 4.6207 ns at a register clock
        pin at the slow corner, switches within 84.06 ns, packets correct.
        Run 017: the same, 4.6208 ns at the register clock pin
+
+5 Clock gating review
+=====================
+
+The clock gates added for power recovery change the clocking, so the
+changed plan was reviewed again, from the requirements and the plan alone,
+by working concrete cases through it. Each case is kept below with the same
+columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - PR-1
+     - The interface loads a set at every first beat, with the previous
+       set's fields while an update is in progress, but the set gate opens
+       only on a first beat after COMMIT. After a committed T of 3000 and
+       an uncommitted T of 500, frame 3 would keep the T of frame 1.
+     - major
+     - The block keeps the set in use and its index at a first beat with
+       the update in progress, which gives every stage the fields that the
+       interface gives. The specification now says so. COMMIT tracking is a
+       level, so every first beat after a COMMIT loads a set until the next
+       counted write.
+     - bench run ``test=config_changes``; bench vectors
+       ``commit_and_drops``; gate simulation of the bench on the final
+       netlist in sign-off
+   * - PR-2
+     - The plan said that gated registers clear on clock edges during
+       reset, but the core clock is stopped in reset and the flops reset
+       asynchronously. Read as a synchronous reset, the lane gate has no
+       reset term and a slot's valid flag would survive a core reset.
+     - major
+     - Every register has the asynchronous reset. The reset term of the
+       configuration and label gates serves a simulation that holds the
+       reset from time zero, which sees no reset edge (the first version of
+       the change failed 10 of 18 bench runs on the RTL for this reason).
+       The lane's slot flags and valid chain are on the free clock. The
+       specification now says so.
+     - bench runs ``test=core_reset`` and ``test=reset_sweep``; sign-off
+       gate simulation from random starts and from all ones; four-state
+       simulation
+   * - PR-3
+     - A first beat that restarts the buffer being filled must copy the new
+       frame's label fields, and the interface said so only for a free
+       buffer.
+     - minor
+     - The record's enable is the writer's frame start, which includes a
+       restart, as before the change. The interface's restart row now says
+       that the record is copied.
+     - bench run ``test=tags`` (259 restarts), ``test=core_reset`` (5),
+       ``test=mode_b`` (1), with the headers checked
+   * - PR-4
+     - The frame sample count gate's 80 registers could include the running
+       dropped beat counter, which must count on any cycle.
+     - minor
+     - The running counter stays on the free clock. The specification lists
+       the registers behind the gate.
+     - bench run ``test=tags`` (dropped beats counted in the header)
+   * - PR-5
+     - Each Gray pointer was bounded by 8.0 ns with the clock latency left
+       out. A bit launched 0.5 ns late over a 7.8 ns path and the next step
+       over 0.2 ns could be captured together as a pointer two steps on.
+     - major
+     - Each pointer is bounded by the shorter period less the skew allowed
+       on both trees, 8.0 - 1.2 = 6.8 ns, in the mode files and the hand-off
+       SDCs.
+     - sign-off slack, constrained and exceptions groups in mode_a and
+       mode_b. On run 017's layout the read pointer path is 1.28 ns at the
+       slow corner, 5.16 ns inside the new bound
+   * - PR-6
+     - The plan's limit of 512 registers a gate and its lead of four cells
+       hold for the gates other than the lane's only. A lane gate has three
+       levels below its buffer and leads by five cells.
+     - minor
+     - The specification gives both limits and both leads.
+     - the tree script stops (FLW 912) on a gate whose registers do not fit
+       its levels; sign-off's gating check in every mode and corner

@@ -417,8 +417,9 @@ buffer and the reader drains at most one.
    * - Event at the writer
      - Outcome
    * - first beat of a frame, writer filling a buffer
-     - that buffer restarts with the new frame; the incomplete frame is
-       discarded and counted as dropped
+     - that buffer restarts with the new frame and copies the new frame's
+       label fields into its record; the incomplete frame is discarded and
+       counted as dropped
    * - first beat of a frame, writer idle, a buffer free
      - the writer fills the free buffer (buffer 0 if both are free) and
        copies the frame's label fields into that buffer's record

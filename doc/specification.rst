@@ -202,11 +202,12 @@ synchronizers between the domains. The Gray pointers cross through two-flop
 synchronizers, and the storage reaches the link-side output register
 directly, because the read side selects an entry only after its write
 pointer has passed both link_clk synchronizer stages. These paths are bounded
-by set_max_delay -ignore_clock_latency with set_false_path -hold. Each Gray
-pointer is bounded by the shorter of the two periods (8.0 ns in both modes),
-because its bits must arrive within one step of each other and a step can
-follow the last after one launching period. The storage and the reset
-crossings are bounded by one destination period. No clock groups are
+by set_max_delay -ignore_clock_latency with set_false_path -hold. The bits
+of a Gray pointer must arrive within one step of each other, and a step can
+follow the last after one launching period. Each pointer is therefore
+bounded by the shorter of the two periods less the skew that the bound
+leaves out, 0.6 ns on each tree: 8.0 - 1.2 = 6.8 ns in both modes. The
+storage and the reset crossings are bounded by one destination period. No clock groups are
 declared between the two clocks, since a group would remove the bounds.
 
 In shift mode both trees carry scan_clk, so paths between the trees are timed
@@ -332,7 +333,8 @@ the same number of buffer levels on every path to a register, a clock gate
 counting as one level: five levels to the free registers and macros,
 gate, gate buffer and three levels to each lane's registers, and one buffer,
 gate, gate buffer and two levels to the registers behind every other gate.
-A gate therefore drives at most 512 registers. Every net has
+A lane gate can therefore drive up to 4,096 registers and any other gate up
+to 512. Every net has
 at most eight loads, and each net's loads are split into groups of near
 equal size by halving along the longer side of their box, with the next
 buffer at the group's mean place. Below each lane gate, loads that lie both
@@ -373,27 +375,44 @@ alone. The gates are listed below with the registers behind each.
      - 129
    * - configuration scalars
      - any configuration write
-     - 81
+     - 81 (each shadow keeps its own address select)
    * - configuration first channels
      - write of a first channel entry
-     - 384
+     - 384 (each entry keeps its own select)
    * - processing set (2)
-     - load of that set at a first beat after COMMIT
+     - first beat with the update complete, into the set not in use
      - 433
    * - frame sample count
      - first beat
-     - 80
+     - 80 (the frame's sample count, the next frame's count and the dropped
+       beat snapshot)
    * - label record (1 per buffer)
-     - frame start into that buffer
+     - frame start into that buffer, a restart of the buffer being filled
+       included
      - 469
 
-The gates in the configuration and label records hold about 2,350 registers
-that load a few times a frame at most. Each of these gates also opens while
-the core reset is asserted, so that its registers clear on clock edges like
-the free registers. A gate's clock pin lies four cells (the gate, its
-buffer and two levels) ahead of its registers' clock pins, so its enable has
-that much less of the period than a register's data. Sign-off's gating check
-times it.
+The gates in the configuration and label records hold 2,349 registers that
+load a few times a frame at most. The running dropped beat counter, the
+COMMIT tracking and the set index stay on the free clock.
+
+The interface toggles the set index at every first beat and, while an
+update is in progress, loads the new set with the previous set's fields. The
+block instead keeps the set in use and its index at such a first beat. Every
+stage then reads the same fields as the interface gives, and the set gates
+open only when a committed update is taken from the shadows.
+
+Every register has an asynchronous reset from the synchronized core reset,
+so the gated registers take their reset values while the core clock is
+stopped. Each gate in the configuration and label records also opens while
+that reset is asserted. A simulation that holds the reset low from time
+zero sees no reset edge, and the registers then take their reset values on
+the core clock edges that the synchronizer gives before it releases, as the
+free registers do.
+
+A gate's clock pin lies ahead of its registers' clock pins by the gate, its
+buffer and the levels below it: four cells for the gates in the table other
+than the lane's, five for a lane gate. Its enable has that much less of the
+period than a register's data, and sign-off's gating check times it.
 
 8 Budgets
 =========

@@ -33,24 +33,40 @@ scan-sim: $(SIGNED_STAGE)
 signoff-run: $(SIGNED_STAGE)
 	signoff run signoff/ishizuchi_ct.toml -D variant=$(SIGNOFF_VARIANT) --record --out build/signoff
 
-# The project's own checks beside it
-own-checks: $(SIGNED_STAGE)
+# The project's own checks: those that read the layout alone, and those that
+# read sign-off's parasitics and so follow its run
+.PHONY: own-checks-layout own-checks-parasitics
+own-checks-layout: $(SIGNED_STAGE)
 	status=0; \
 	$(MAKE) --no-print-directory switch-sim || status=1; \
-	$(MAKE) --no-print-directory switch-sim-netlist || status=1; \
 	$(MAKE) --no-print-directory fourstate-sim || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
-	$(MAKE) --no-print-directory check-clock-tree || status=1; \
 	$(MAKE) --no-print-directory check-tm2 || status=1; \
 	$(MAKE) --no-print-directory ci-floorplan-final || status=1; \
 	exit $$status
 
+own-checks-parasitics: $(SIGNED_STAGE)
+	status=0; \
+	$(MAKE) --no-print-directory switch-sim-netlist || status=1; \
+	$(MAKE) --no-print-directory check-clock-tree || status=1; \
+	exit $$status
+
+own-checks: $(SIGNED_STAGE)
+	status=0; \
+	$(MAKE) --no-print-directory own-checks-layout || status=1; \
+	$(MAKE) --no-print-directory own-checks-parasitics || status=1; \
+	exit $$status
+
 # From a clean checkout: the flow to GDS, the views, signoff and own checks.
-# The SDC views take sign-off's parasitics, so they follow its run.
+# The layout's own checks run beside the sign-off run, as they are single
+# threaded and share no file with it. The layout is built by then, so the two
+# makes are given no stage to check, which keeps them from rebuilding one
+# file at the same time. The SDC views, the clock tree check and the netlist
+# rate switch take sign-off's parasitics, so they follow its run.
 signoff: $(SIGNED_STAGE) gds lef liberty netlist spef
 	status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory -j 2 -k SIGNED_STAGE= signoff-run own-checks-layout || status=1; \
 	$(MAKE) --no-print-directory sdc check-handoff-sdc || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-parasitics || status=1; \
 	exit $$status
