@@ -2,11 +2,12 @@
 # power_estimate.tcl    Power of a flow stage on a simulated workload
 # ==============================================================================
 
-# The activity is a Tcl file that sets every pin's toggle density and duty
-# (POWER_ACTIVITY), or a SAIF file of a simulation of this netlist
-# (POWER_SAIF, with the bench's instance path as POWER_SAIF_SCOPE). Wires are
-# estimated from placement, so that stages before routing compare on equal
-# terms, unless an extracted SPEF is given (POWER_SPEF).
+# The activity is either sign-off's Tcl file, which sets every pin's toggle
+# density and duty (POWER_ACTIVITY), or the pin table that
+# tests/power/saif_activity.py writes from a simulation of this netlist
+# (POWER_PIN_ACTIVITY). Wires are estimated from placement, so that stages
+# before routing compare on equal terms, unless an extracted SPEF is given
+# (POWER_SPEF).
 
 # Typical corner
 read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -24,8 +25,28 @@ if { [info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne "" } {
   estimate_parasitics -placement
 }
 
-if { [info exists ::env(POWER_SAIF)] && $::env(POWER_SAIF) ne "" } {
-  read_saif -scope $::env(POWER_SAIF_SCOPE) $::env(POWER_SAIF)
+if { [info exists ::env(POWER_PIN_ACTIVITY)] && $::env(POWER_PIN_ACTIVITY) ne "" } {
+  source $::env(POWER_PIN_ACTIVITY)
+  set annotated 0
+  set missing   0
+  foreach pin [get_pins -hierarchical *] {
+    set name [string map {\\ {}} [get_full_name $pin]]
+    if { [info exists power_pin_activity($name)] } {
+      lassign $power_pin_activity($name) density duty
+      set_power_activity -pins $pin -density $density -duty $duty
+      incr annotated
+    } elseif { [get_property $pin direction] ne "internal" } {
+      incr missing
+    }
+  }
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if { [info exists power_port_activity($name)] && [get_property $port direction] eq "input" } {
+      lassign $power_port_activity($name) density duty
+      set_power_activity -input_ports $port -density $density -duty $duty
+    }
+  }
+  puts "power_estimate: $annotated pins annotated, $missing pins without activity"
 } else {
   namespace eval ::so {}
   source $::env(POWER_ACTIVITY)
