@@ -366,7 +366,7 @@ alone. The gates are listed below with the registers behind each.
      - Registers
    * - lane pipeline (1 per lane)
      - a beat at any pipeline stage
-     - about 1,000 a lane
+     - 1,118 and 1,119
    * - corner turn read side (1 per buffer)
      - capture of a read of that buffer
      - 128

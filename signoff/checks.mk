@@ -21,6 +21,14 @@ switch-sim-netlist: $(SIGNED_STAGE)
 	done; \
 	exit $$status
 
+# Power of the final layout on the workload in one rate mode (POWER_MODE),
+# from a simulation of its netlist and sign-off's typical extraction. This is
+# how mode_b's power is measured, since sign-off's power check runs mode_a.
+POWER_MODE ?= mode_b
+.PHONY: power
+power: $(SIGNED_STAGE)
+	tests/power/run.sh $(POWER_MODE) $(SIGNED)/6_final.odb build/signoff/parasitics/typ_1p20V_25C.spef
+
 # Four-state simulation of the reset
 fourstate-sim:
 	tests/fourstate/run.sh
