@@ -39,13 +39,15 @@ ECO_ANTENNA_ROUNDS ?= 4
 # Mend rounds after the last routing (flow/eco_mend.tcl): at most
 # ECO_MEND_ROUNDS rounds of a delay cell on each hold endpoint under
 # ECO_MEND_HOLD (ns) at the slow or fast corner, and a strong buffer on each
-# SRAM net over ECO_MACRO_SLEW or ECO_MACRO_CAP, each timed on an extraction
-# of the routing before it. A last check reports what is left. The margin is
-# half the flow's hold margin: the extraction is sign-off's, and the typical
-# corner, which the round does not time, read hold 0.03 ns better than the
-# fast one in run 016.
+# SRAM net over ECO_MACRO_SLEW or ECO_MACRO_CAP, and resized cells on each
+# setup path under ECO_MEND_SETUP (ns), each timed on an extraction of the
+# routing before it. A last check reports what is left. The hold margin is
+# half the flow's: the extraction is sign-off's, and the typical corner,
+# which the round does not time, read hold 0.03 ns better than the fast one
+# in run 016.
 ECO_MEND_ROUNDS ?= 3
 ECO_MEND_HOLD   ?= 0.03
+ECO_MEND_SETUP  ?= 0.02
 
 # Core tree balance: a ECO_TREE_CELL at the input of each highest branch whose
 # sinks all arrive over ECO_TREE_TARGET (ns) before the latest, for at most
@@ -75,7 +77,7 @@ ECO_MEND_DONE = $(ECO_RESULTS)/eco_mend.txt
 
 eco: $(ECO_PREREQUISITE)
 	@mkdir -p $(ECO_RESULTS)
-	@inputs="$$(cat $(ECO_SOURCE)/6_final.odb flow/eco.tcl flow/eco_common.tcl flow/eco_mend.tcl flow/scripts/extract_corners.tcl flow/eco.mk | sha1sum | cut -c1-40) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_DRIVE_CELL) $(ECO_DRIVE_SLEW) $(ECO_MACRO_SLEW) $(ECO_MACRO_CAP) $(ECO_ANTENNA_ROUNDS) $(ECO_TREE_ROOT) $(ECO_TREE_CELL) $(ECO_TREE_TARGET) $(ECO_TREE_ROUNDS) $(ECO_MEND_ROUNDS) $(ECO_MEND_HOLD)"; \
+	@inputs="$$(cat $(ECO_SOURCE)/6_final.odb flow/eco.tcl flow/eco_common.tcl flow/eco_mend.tcl flow/scripts/extract_corners.tcl flow/eco.mk | sha1sum | cut -c1-40) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_DRIVE_CELL) $(ECO_DRIVE_SLEW) $(ECO_MACRO_SLEW) $(ECO_MACRO_CAP) $(ECO_ANTENNA_ROUNDS) $(ECO_TREE_ROOT) $(ECO_TREE_CELL) $(ECO_TREE_TARGET) $(ECO_TREE_ROUNDS) $(ECO_MEND_ROUNDS) $(ECO_MEND_HOLD) $(ECO_MEND_SETUP)"; \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_STAMP) 2>/dev/null)" = "$$inputs" ]; then \
 	  echo "eco: $(ECO_RESULTS) is up to date with its inputs"; \
 	else \
@@ -133,7 +135,7 @@ eco-round:
 	    SPEF_RULES=$(SPEF_RULES) SPEF_DIR=$(abspath $(ECO_SPEF_DIR))/mend_$$round \
 	    EXTRACT_ODB=$(abspath $(ECO_RESULTS))/6_1_fill.odb || exit 1; \
 	  $(ECO_ORFS) run RUN_SCRIPT=flow/eco_mend.tcl RUN_LOG_NAME_STEM=6_eco_mend_$$round \
-	    ECO_MEND_ROUND=$$round ECO_MEND_ROUNDS=$(ECO_MEND_ROUNDS) ECO_MEND_HOLD=$(ECO_MEND_HOLD) \
+	    ECO_MEND_ROUND=$$round ECO_MEND_ROUNDS=$(ECO_MEND_ROUNDS) ECO_MEND_HOLD=$(ECO_MEND_HOLD) ECO_MEND_SETUP=$(ECO_MEND_SETUP) \
 	    ECO_MEND_SPEF_SLOW=$(abspath $(ECO_SPEF_DIR))/mend_$$round/$(DESIGN)_slow_1p08V_125C.spef \
 	    ECO_MEND_SPEF_FAST=$(abspath $(ECO_SPEF_DIR))/mend_$$round/$(DESIGN)_fast_1p32V_m40C.spef \
 	    ECO_MEND_DONE=$(abspath $(ECO_MEND_DONE)) \

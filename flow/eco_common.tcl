@@ -182,6 +182,21 @@ proc hold_endpoints { margin } {
   return $endpoints
 }
 
+# Setup endpoints under a margin, each once with its worst slack
+proc setup_endpoints { margin } {
+  set endpoints {}
+  set seen [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    set name     [get_full_name $endpoint]
+    if { ![dict exists $seen $name] } {
+      dict set seen $name 1
+      lappend endpoints $endpoint [get_property $path slack]
+    }
+  }
+  return $endpoints
+}
+
 # The endpoints and their slacks are read before the first cell goes in, as
 # each insertion changes the timing graph that a path refers to
 proc hold_delay_cells { endpoints } {

@@ -9,9 +9,10 @@
 # 40.6 fF before the round. A mend round reads the ECO's result with its own
 # extraction (flow/scripts/extract_corners.tcl, as sign-off extracts), times
 # it at the slow and fast corners, and mends only what is under or over its
-# bar: a delay cell on each hold endpoint under ECO_MEND_HOLD (ns), and a
-# strong buffer at each SRAM net over ECO_MACRO_SLEW or ECO_MACRO_CAP. It
-# then legalizes, routes and repairs antennas as the ECO round does, and
+# bar: a delay cell on each hold endpoint under ECO_MEND_HOLD (ns), a
+# strong buffer at each SRAM net over ECO_MACRO_SLEW or ECO_MACRO_CAP, and
+# resized cells on the setup paths under ECO_MEND_SETUP (ns). It then
+# legalizes, routes and repairs antennas as the ECO round does, and
 # writes the result in the ECO round's place. The extraction runs in a
 # session of its own: the router, run after an extraction in the same
 # session, stopped on wires that the extraction had reordered (DRT-1010,
@@ -29,21 +30,28 @@ source [file join [file dirname [info script]] eco_common.tcl]
 append drive_prefix _mend$round
 append hold_prefix  _mend$round
 
-set sram_over [sram_nets_over]
-set hold_left [hold_endpoints $::env(ECO_MEND_HOLD)]
-puts [format "mend check %d: %d SRAM nets over the bars, %d hold endpoints under %s ns" \
-        $round [dict size $sram_over] [expr { [llength $hold_left] / 2 }] $::env(ECO_MEND_HOLD)]
+set sram_over  [sram_nets_over]
+set hold_left  [hold_endpoints $::env(ECO_MEND_HOLD)]
+set setup_left [setup_endpoints $::env(ECO_MEND_SETUP)]
+puts [format "mend check %d: %d SRAM nets over the bars, %d hold endpoints under %s ns, %d setup endpoints under %s ns" \
+        $round [dict size $sram_over] [expr { [llength $hold_left] / 2 }] $::env(ECO_MEND_HOLD) \
+        [expr { [llength $setup_left] / 2 }] $::env(ECO_MEND_SETUP)]
 foreach {endpoint slack} $hold_left {
   puts [format "  hold %s %.3f ns" [get_full_name $endpoint] $slack]
 }
+foreach {endpoint slack} $setup_left {
+  puts [format "  setup %s %.3f ns" [get_full_name $endpoint] $slack]
+}
 
-if { [dict size $sram_over] + [llength $hold_left] == 0 || $round >= $::env(ECO_MEND_ROUNDS) } {
+set open_items [expr { [dict size $sram_over] + [llength $hold_left] / 2 + [llength $setup_left] / 2 }]
+if { $open_items == 0 || $round >= $::env(ECO_MEND_ROUNDS) } {
   set done [open $::env(ECO_MEND_DONE) w]
-  if { [dict size $sram_over] + [llength $hold_left] == 0 } {
+  if { $open_items == 0 } {
     puts $done "mend check $round: nothing to mend"
   } else {
-    puts $done [format "mend check %d: still open after %d rounds: %d SRAM nets, %d hold endpoints" \
-                  $round $round [dict size $sram_over] [expr { [llength $hold_left] / 2 }]]
+    puts $done [format "mend check %d: still open after %d rounds: %d SRAM nets, %d hold endpoints, %d setup endpoints" \
+                  $round $round [dict size $sram_over] [expr { [llength $hold_left] / 2 }] \
+                  [expr { [llength $setup_left] / 2 }]]
   }
   close $done
   exit
@@ -55,9 +63,20 @@ global_route -start_incremental
 dict for {name ends} $sram_over {
   drive_buffer {*}$ends
 }
+
+# Setup paths are mended by resizing alone. With the extracted parasitics
+# the resizer builds no buffer tree (RSZ-0075), and pin swaps and clones are
+# left out, as they change a net's pins without a change of cell that
+# destroy_touched_wires would see. Run 018's main round read +0.36 ns on its
+# own estimates, and its routing gave -0.056 ns at a bank output, where a
+# buf_1 wire buffer drove 63 fF of route.
+if { [llength $setup_left] > 0 } {
+  repair_timing -setup -setup_margin $::env(ECO_MEND_SETUP) -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap -verbose
+}
 # The buffers change the timing, so hold is read again before the delay cells
 set delays [hold_delay_cells [hold_endpoints $::env(ECO_MEND_HOLD)]]
-puts "mend round $round: [dict size $sram_over] SRAM net buffers, $delays delay cells"
+puts "mend round $round: [dict size $sram_over] SRAM net buffers, $delays delay cells, [expr { [llength $setup_left] / 2 }] setup endpoints for resizing"
 
 report_worst_slack -max
 report_worst_slack -min

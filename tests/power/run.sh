@@ -34,7 +34,12 @@ cd "$root"
 
 SCAN_DATABASE=$database SCAN_NETLIST=$out/netlist.v \
   openroad -no_init -no_splash -threads 1 -exit "$root/tests/scan/write_netlist.tcl" >"$out/netlist.log" 2>&1
-python3 "$root/tests/power/saif_activity.py" rename "$out/netlist.v" "$out/plain.v" "$out/names.txt"
+python3 "$root/tests/power/saif_activity.py" rename "$out/netlist.v" "$out/plain.new.v" "$out/names.txt"
+if cmp -s "$out/plain.new.v" "$out/plain.v"; then
+  rm "$out/plain.new.v"
+else
+  mv "$out/plain.new.v" "$out/plain.v"
+fi
 
 # The kit's flop models change Q in the time step of the clock edge, so a
 # flop that the clock tree reaches a few events later takes the new value.
