@@ -57,14 +57,14 @@ so.
        the flow's own, with buffers at the mean place of their loads, so it
        needs no corridor of its own.
      - floorplan check in CI (macro orientation passes from run 005);
-       global route overflow and congestion map at placement. Open: after
-       routing (run 007), 44 lane 1 pol Y and 127 lane 0 pol X registers
-       lie on the far side of their RAM, and nets between the two sides run
-       round the RAM's end (setup -2.55 ns); see the run's record. Fences
-       that keep each lane's pol X update in its gap did not cut the nets
-       across the RAMs (run 010); the core tree now parts its groups at the
-       RAMs (clock nets across them 8 and 19 down to 3 and 6, run 011), and
-       the ECO buffers the slow routed nets (run 011)
+       global route overflow and congestion map at placement. After the
+       first routing (run 007) nets between a lane's two sides ran round
+       the RAM's end (setup -2.55 ns). The core tree now parts its groups at
+       the RAMs (run 011), and the ECO buffers the slow routed nets. Run
+       018: no global route overflow, 0 router violations, every lane path
+       meets setup (worst lane endpoint u_lane_1.u_state_update_y
+       power_high_3[9], +0.164 ns at the slow corner), and the floorplan check
+       passes on the final layout
    * - DR-5
      - A pulse limit of 4.69 ns fails every clk_800 phase.
      - major
@@ -108,9 +108,9 @@ so.
        tree miss hold.
      - minor
      - Delay cells on those paths.
-     - hold in mode shift at every corner (sign-off): in runs 008 and 009
-       the paths between the trees meet hold; shift mode's only hold misses are three
-       bf_data inputs (-0.112 ns fast), listed as pending
+     - hold in mode shift at every corner (sign-off). Run 018: shift hold
+       +0.119 ns slow, +0.077 ns typical, +0.030 ns fast, with the paths
+       between the trees and the bf_data inputs met and nothing pending
    * - DR-12
      - sg13g2_slgcp_1 is a cell not to use on the platform.
      - minor

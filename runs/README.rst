@@ -216,3 +216,35 @@ corner. A dash means that the stage was not reached.
      - 0
      - 0 (router), 0 antenna nets, deck clean
      - 1.0299e+06 (sign-off figure)
+   * - 018 power trial
+     - 51430f0 (clock gates), flow to global routing in its own build
+     - global route
+     - +0.297
+     - 0
+     - -0.006 fast
+     - 0
+     - -
+     - 981,244 (global route)
+   * - 018
+     - 087673f (release 1.2 candidate), make signoff from a clean clone
+       and an empty build folder, nothing changed in the clone while it
+       ran; signoff run --release on the same build
+     - ECO with mend rounds, GDS, views, sign-off in all modes (SIGNOFF
+       FAIL: slack, record), hand-off and view checks, own checks
+     - -0.0556 (sign-off, one endpoint)
+     - -0.0556
+     - +0.030 fast (sign-off)
+     - 0
+     - 0 (router), 0 antenna nets, deck clean
+     - 1.0063e+06 (sign-off figure)
+   * - 018 mend trial
+     - mend rounds with the setup bar (f967adc) on run 018's ECO result,
+       its own build
+     - mend, GDS, sign-off in all modes (SIGNOFF PASS, 29 groups, record
+       not applicable)
+     - +0.164 (sign-off)
+     - 0
+     - +0.030 fast (sign-off)
+     - 0
+     - 0 (router), 0 antenna nets, deck clean
+     - 1.0063e+06 (sign-off figure)
