@@ -203,7 +203,11 @@ columns. The covers name the runs that measure them.
        and the ECO's tree balance, run 016: clock pin slew 131.5 ps, port
        skew 0.143 ns, clocks group pass; the clock tree check passes
        in every mode and corner (core 2.597 ns and 0.465 ns at the slow
-       corner in mode_a). Run 017: the same figures, clocks group pass
+       corner in mode_a). Run 017: the same figures, clocks group pass.
+       Run 018, with the seven new gates at the east gates' level: clocks
+       group pass (clock pin slew 140.4 ps, core_clk port skew 0.348 ns),
+       clock tree check pass (core 2.672 ns and 0.459 ns at the slow
+       corner in mode_a, 2.684 ns in mode_b)
    * - CR-2
      - The routed wire round the state RAMs is longer than the placement
        estimate, so 3 state RAM address pins see 0.631 ns against the
@@ -221,7 +225,8 @@ columns. The covers name the runs that measure them.
        A_DOUT[36], 40.6 fF before the ECO's own rerouting). Run 017, with
        the ECO's mend rounds on the extraction of its own routing (6 bank
        outputs over 48 fF get a buffer at the pin): electrical group pass,
-       worst SRAM input slew 0.4015 ns, worst SRAM output load 47.86 fF
+       worst SRAM input slew 0.4015 ns, worst SRAM output load 47.86 fF.
+       Run 018: electrical group pass, 0.4236 ns and 47.94 fF
    * - CR-3
      - One round of antenna repair in the ECO leaves 7 nets over the ratio
        (worst 372 against 200, run 011), since its reroute makes new ones.
@@ -230,6 +235,7 @@ columns. The covers name the runs that measure them.
        over the ratio, within 4 rounds.
      - sign-off antenna group: run 013, 0 nets after two rounds; run 016,
        0 nets after three; run 017, 0 nets after three, and none after its
+       mend round; run 018, 0 nets after two, and one round in its first
        mend round
    * - CR-4
      - An SRAM input's hold time is about 1.0 ns at the slow corner. The
@@ -249,7 +255,12 @@ columns. The covers name the runs that measure them.
        puts a delay cell at each SRAM data input under 0.03 ns on the
        extraction of its own routing (8 pins, each with over 8 ns of setup
        slack): hold +0.031 ns fast, +0.079 ns typical, +0.154 ns slow, no
-       delay cell on the 100 worst mode_a setup paths, setup +0.289 ns
+       delay cell on the 100 worst mode_a setup paths, setup +0.289 ns.
+       Run 018: delay cells at 154 endpoints in its mend rounds (SRAM data
+       inputs and the input stage's data and scan data pins), hold +0.030
+       ns fast, +0.077 ns typical, +0.119 ns slow, no delay cell on the 100
+       worst mode_a setup paths; setup -0.0556 ns at one bank output path,
+       which the mend rounds' setup bar closes on a trial (+0.164 ns)
    * - CR-5
      - The flow's SDC retyped the clocks, resets and FIFO exceptions of the
        mode files, so the layout and sign-off could time different
@@ -259,7 +270,7 @@ columns. The covers name the runs that measure them.
        scan_clk bounds and budgets for the free test pins.
      - written constraints of the old and new file on run 011's layout are
        the same set, with the same slack; sign-off sdc, constrained and
-       exceptions groups pass in runs 013 and 016
+       exceptions groups pass in runs 013, 016, 017 and 018
 
 4 Hand-off review
 =================
@@ -284,7 +295,8 @@ them. Each case is kept below with the same columns.
      - One stand-alone SDC per mode, with the port budgets as numbers, the
        reference pin named in full, and the reason beside every exception.
      - ``make check-handoff-sdc``: worst setup and hold slack within 2.0 ps
-       of sign-off's in every mode and corner (run 011)
+       of sign-off's in every mode and corner (run 011); within 2.2 ps
+       (run 018)
    * - HO-2
      - The Liberty views were written for mode A only, so they had no clk_640
        arcs and no shift timing, and no beamformer arcs at all, because
@@ -295,7 +307,8 @@ them. Each case is kept below with the same columns.
        view's session, the ports keep the SDC's drivers, and each input's
        driver delay is taken off in a second session.
      - ``make check-views``: every port group within 2.2 ps of the flat
-       layout in every mode at the slow and fast corners (run 011)
+       layout in every mode at the slow and fast corners (run 011); within
+       0.4 ps (run 018)
    * - HO-3
      - The rate switch was simulated on the RTL only, so a glitch that the
        clock path's cells make could not show.
@@ -307,7 +320,8 @@ them. Each case is kept below with the same columns.
        (slow) against 4.6875 ns, a miss listed in signoff/pending. Run 016: the
        same, 4.5861 ns at the tree root and 4.6207 ns at a register clock
        pin at the slow corner, switches within 84.06 ns, packets correct.
-       Run 017: the same, 4.6208 ns at the register clock pin
+       Run 017: the same, 4.6208 ns at the register clock pin. Run 018:
+       4.5857 ns and 4.6203 ns, switches within 84.30 ns, packets correct
 
 5 Clock gating review
 =====================
@@ -339,7 +353,8 @@ columns.
        counted write.
      - bench run ``test=config_changes``; bench vectors
        ``commit_and_drops``; gate simulation of the bench on the final
-       netlist in sign-off
+       netlist in sign-off. Run 018: bench 18 of 18, gate simulation 24 of
+       24
    * - PR-2
      - The plan said that gated registers clear on clock edges during
        reset, but the core clock is stopped in reset and the flops reset
@@ -354,7 +369,7 @@ columns.
        specification now says so.
      - bench runs ``test=core_reset`` and ``test=reset_sweep``; sign-off
        gate simulation from random starts and from all ones; four-state
-       simulation
+       simulation. Run 018: all pass
    * - PR-3
      - A first beat that restarts the buffer being filled must copy the new
        frame's label fields, and the interface said so only for a free
@@ -382,7 +397,8 @@ columns.
        SDCs.
      - sign-off slack, constrained and exceptions groups in mode_a and
        mode_b. On run 017's layout the read pointer path is 1.28 ns at the
-       slow corner, 5.16 ns inside the new bound
+       slow corner, 5.16 ns inside the new bound. Run 018: all three groups
+       pass
    * - PR-6
      - The plan's limit of 512 registers a gate and its lead of four cells
        hold for the gates other than the lane's only. A lane gate has three
@@ -390,4 +406,6 @@ columns.
      - minor
      - The specification gives both limits and both leads.
      - the tree script stops (FLW 912) on a gate whose registers do not fit
-       its levels; sign-off's gating check in every mode and corner
+       its levels; sign-off's gating check in every mode and corner. Run
+       018: the new gates drive 80 to 469 registers and the lane gates
+       1,118 and 1,119; every gate enable meets its check (slack group)

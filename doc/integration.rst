@@ -11,11 +11,14 @@ beamformer stream and drives its own link port, and the two share only the
 clock and reset sources at the chip top.
 
 The block is flat, with one level (ishizuchi_ct). Its outline is
-2529.6 um by 1697.2 um, and it holds eight SRAM macros. Figures in this
-document come from run 017, the make signoff of commit 27f08c8, which is
-release 1.1, unless a figure names another run. Release 1.1 is signed off
-(SIGNOFF PASS); one own check is open, the rate switch on the routed
-netlist (section 4), as the README's targets table shows.
+2516.64 um by 1689.66 um, and it holds eight SRAM macros. Figures in this
+document come from run 018, the make signoff of commit 087673f, the
+release 1.2 candidate with clock gates for power, unless a figure names
+another run. Run 018 is not signed off: it misses setup by 0.0556 ns at one
+bank output path, which a mend trial closes (the README's release 1.2
+section). Release 1.1 (commit 27f08c8, run 017, 2529.6 um by 1697.2 um) is
+signed off. One own check is open in both, the rate switch on the routed
+netlist (section 4).
 
 2 Views
 =======
@@ -62,7 +65,7 @@ and how each is made.
        budgets written as numbers and the reason beside every exception; it
        is built after the sign-off run, whose parasitics it reads
 
-Each view has a check of its own. The table gives the results on run 017.
+Each view has a check of its own. The table gives the results on run 018.
 
 .. list-table::
    :header-rows: 1
@@ -70,17 +73,17 @@ Each view has a check of its own. The table gives the results on run 017.
 
    * - Check
      - Method
-     - Result (run 017)
+     - Result (run 018)
    * - ``make check-handoff-sdc``
      - each SDC read fresh with the layout, the corner's Liberty and
        sign-off's SPEF; worst setup and hold slack against sign-off's,
        per mode and corner, within 10 ps
-     - pass, 54 figures, largest difference 3.1 ps (mode_b slow setup)
+     - pass, 54 figures, largest difference 2.2 ps
    * - ``make check-views`` (timing)
      - each Liberty view in a small top with the same numeric port budgets,
        against the flat layout with SPEF, per port group, within 20 ps
-     - pass in every mode at both corners, largest difference 2.1 ps
-       (shift slow, scan_out setup)
+     - pass in every mode at both corners, largest difference 0.4 ps
+       (mode_a slow, scan_out setup)
    * - ``make check-views`` (LEF)
      - the LEF read back: the side of every pin and the keep-out on Metal1
        to Metal5
@@ -145,23 +148,23 @@ extraction.
      - Insertion fast (ns)
      - Skew fast (ns)
    * - core (core_clk, mode_a)
-     - 2.597
-     - 0.465
-     - 1.206
-     - 0.238
+     - 2.672
+     - 0.459
+     - 1.281
+     - 0.269
    * - core (core_clk, mode_b)
-     - 2.577
-     - 0.465
-     - 1.199
-     - 0.238
+     - 2.684
+     - 0.459
+     - 1.283
+     - 0.269
    * - link (link_clk)
-     - 1.160
-     - 0.105
-     - 0.492
-     - 0.058
+     - 1.191
+     - 0.106
+     - 0.510
+     - 0.061
 
 Insertion counts from the rate clock's port, and skew includes the SRAMs'
-clock pins (``make check-clock-tree``, run 017). Both trees are within the
+clock pins (``make check-clock-tree``, run 018). Both trees are within the
 specification's 2.7 ns and 0.6 ns. The Liberty views carry the insertion in
 their arcs, so the top balances its own registers against them.
 
@@ -196,11 +199,11 @@ RTL over 16 random phases.
      - correct
 
 The same simulation on the routed netlist (``make switch-sim-netlist``, run
-017, the delays of sign-off's extraction written into the netlist) switches
-within 84.06 ns at the slow corner and 82.71 ns at the fast corner, with
+018, the delays of sign-off's extraction written into the netlist) switches
+within 84.30 ns at the slow corner and 82.84 ns at the fast corner, with
 correct packets. Every clk_800 low phase at the core tree is short of
-4.6875 ns: 4.5861 ns at the tree root and 4.6208 ns at a register clock pin
-at the slow corner, 4.6472 ns and 4.6605 ns at the fast corner. No phase
+4.6875 ns: 4.5857 ns at the tree root and 4.6203 ns at a register clock pin
+at the slow corner, 4.6477 ns and 4.6604 ns at the fast corner. No phase
 near a switch is shorter than the rest. The clock OR, the test mux and the
 clock gate at the tree root rise and fall with different delays, so a board
 clock at exactly 50% duty reaches the registers with a high phase 0.13 ns
@@ -287,7 +290,7 @@ block's sign-off. rate_sel, core_rst_n and link_rst_n are asynchronous.
 The supply pins VDD and VSS are horizontal TopMetal2 straps across the full
 width of the block. The static IR drop limit of 3% per rail is shared
 between the block and the chip grid, since their drops add. The table gives
-the block's share in run 017, with every strap fed at the block edge.
+the block's share in run 018, with every strap fed at the block edge.
 
 .. list-table::
    :header-rows: 1
@@ -298,19 +301,21 @@ the block's share in run 017, with every strap fed at the block edge.
      - Limit, block and grid
      - Left for the chip grid
    * - VDD
-     - 0.097%
+     - 0.082%
      - 3%
      - 2.9%
    * - VSS
-     - 0.080%
+     - 0.068%
      - 3%
      - 2.9%
 
 Power at the typical corner with the bench's sustained workload is
-84.64 mW (run 017).
+68.22 mW in mode_a (sign-off, run 018; release 1.1: 84.64 mW), and 54.73 mW
+in mode_b by the project's own measurement (``make power``, the same
+workload with rate_sel held at 1, on sign-off's typical extraction).
 
 The process and temperature monitor's keep-out at the north-east corner,
-from (2379.6, 1547.22) to (2529.6, 1697.22) um, has no cells and no routing
+from (2366.64, 1539.66) to (2516.64, 1689.66) um, has no cells and no routing
 on Metal1 to Metal5. TopMetal1 and TopMetal2 cross it.
 
 8 Scan and test mode
@@ -319,7 +324,7 @@ on Metal1 to Metal5. TopMetal1 and TopMetal2 cross it.
 Scan uses 8 chains from scan_in[7:0] to scan_out[7:0], enabled by scan_en
 with test_mode high. In test_mode both clock trees take scan_clk, and each
 domain's reset comes straight from its port, so the resets must stay
-inactive during shift. The table gives the chains (run 017, ``make scan-sim``).
+inactive during shift. The table gives the chains (run 018, ``make scan-sim``).
 
 .. list-table::
    :header-rows: 1

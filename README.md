@@ -6,9 +6,10 @@ beam sums (192 channel slots), steers each channel's power toward a set level,
 requantizes every component to 8 bits, stores the stream channel-major in a
 double buffer of four SRAM banks and reads it back time-major as packets of
 8 channels by 16 time samples, which leave through an asynchronous FIFO on a
-128-bit valid/ready link port. The block is one flat level of about 54,000
+128-bit valid/ready link port. The block is one flat level of about 50,000
 cells and eight SRAM macros, clocked at 106.67 MHz (mode_a) or 85.33 MHz
 (mode_b) through a glitch-free clock mux, with scan shift at 25 MHz.
+Registers that hold on most cycles run on gated clocks.
 
 ![floorplan of run 017's layout: SRAM macros, the monitor keep-out and the cells shaded by unit](runs/floorplan.png)
 
@@ -16,6 +17,46 @@ The floorplan picture (runs/floorplan.png, `make floorplan-picture`) shows
 run 017's layout. Synthesis keeps unit names only on registers and macros, so
 each unnamed logic cell is shaded with the unit of its nearest named
 neighbours through signal nets. runs/layout.png is the all-layer picture.
+
+## Release 1.2
+
+**Release 1.2 is not signed off yet.** Its change is power recovery: clock
+gates on the registers that hold on most cycles (the configuration shadows,
+both processing sets, the frame sample count and each corner turn buffer's
+label record, 2,349 registers behind 7 new gates), which takes the power
+of sign-off's workload from 84.64 mW to 68.22 mW (-19.4%, target at most
+72.0 mW). Run 018, `make signoff NUM_CORES=8` of commit 087673f from a
+clean clone with an empty build folder (00:17 to 05:46), and
+`signoff run signoff/ishizuchi_ct.toml -D variant=eco --release` on that
+build from a second clone of the commit (03:17 to 03:45) end with
+`SIGNOFF FAIL ishizuchi_ct (not signed off): 28 passed; failed: slack,
+record`. The figures below come from run 018 unless a row names another
+run.
+
+- Open: setup misses by 0.0556 ns at one endpoint in mode_a at the slow
+  corner (bank_1 A_DOUT[32] to u_corner_turn.read_register[96]), where a
+  buf_1 wire buffer drives 63 fF of route. The ECO's main round read
+  +0.36 ns on its own estimates, and the mend rounds mended only hold and
+  SRAM nets. Commit f967adc gives the mend rounds a setup bar (resizing
+  only, on the extraction of the round's routing). A trial of it on run
+  018's ECO result sized that buffer up, and `signoff run` on the trial's
+  layout ends with `SIGNOFF PASS ishizuchi_ct: 29 passed` (setup +0.164 ns,
+  hold +0.030 ns, power 68.22 mW; record not applicable, as it wrote
+  runs/signoff.csv; runs/018_mend_trial.txt).
+  A make signoff of a commit with the change, from an empty build folder,
+  has not run yet.
+- Open: the release run's record group fails, as runs/signoff.csv then held
+  release 1.1's figures, and the gates moved power, cell count and area
+  beyond its tolerances. runs/signoff.csv now holds the mend trial's
+  figures.
+- Open, as in release 1.1: the rate switch on the routed netlist (own
+  check, signoff/pending).
+- mode_b, by an own measurement (`make power`, the same workload on the
+  final netlist with the rate select held at 1, OpenSTA at the typical
+  corner on sign-off's extraction): 54.73 mW (release 1.1's layout:
+  67.89 mW). The same method reads 67.92 mW in mode_a against sign-off's
+  68.22 mW. It leaves out glitches, since the simulation has no cell
+  delays but 0.1 ns on each flop output, and the rate switch itself.
 
 ## Release 1.1
 
@@ -28,8 +69,9 @@ levels, faults`; make signoff's own sign-off run ends with
 `SIGNOFF PASS ishizuchi_ct: 29 passed` (its record group, which writes
 runs/signoff.csv, not applicable). Run 017 reused run 016's stages up to the
 routed base, whose input files are the same in content, and ran the ECO and
-everything after it anew (the run 017 record says how). The figures below
-come from run 017 and commit 27f08c8 unless a row names another run.
+everything after it anew (the run 017 record says how). Its figures, in
+the run 017 record, include setup +0.289 ns (mode_a, slow), hold +0.031 ns
+(fast), power 84.64 mW and a die of 4,293,288 um2.
 
 - Closed in run 017, beside what run 016 closed: hold in every mode and
   corner (+0.031 ns fast, +0.079 ns typical, +0.154 ns slow; run 016:
@@ -54,8 +96,9 @@ root path's rise and fall delays are equal, and its clock OR and test mux
 lengthen the high phase by 0.077 ns and 0.053 ns at the slow corner
 (measured on run 013's layout, whose root path is the same). The table gives
 each target against the measured result and the run that gave it.
-runs/signoff.csv holds the figures that `signoff run --record` wrote in run
-017.
+runs/signoff.csv holds the figures that `signoff run --record` wrote on the
+mend trial's layout (runs/018_mend_trial.txt), the layout that a make
+signoff of f967adc is expected to reproduce most closely.
 
 **RTL freeze** is declared at commit 1b88eec, and the outline is frozen with
 it. Later RTL changes need a reason from a report, a review finding or a
@@ -63,29 +106,30 @@ failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained input rate (`sustained_beats_per_kcycle`) | at least 833 | 833.3 | run 017 (27f08c8), sign-off bench, run test=workload |
-| Bench, coverage, mutants | 12 runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass; lines 100%, branches 99.4%; mutants 100% and 95% | run 017 (27f08c8), sign-off; doc/verification.rst |
-| Rate switch on the RTL: shortest core_clk phase | at least 4.6875 ns | 4.6875 ns (19 passed, 0 failed) | run 017 (27f08c8), `make switch-sim`, 16 seeds |
-| Rate switch on the RTL: switch time | at most 8 clk_640 cycles (93.75 ns) | 84.04 ns | run 017 (27f08c8), `make switch-sim`, 16 seeds |
-| Rate switch on the routed netlist: shortest core_clk phase | at least 4.6875 ns | 4.5861 ns slow, 4.6472 ns fast at the tree root (4.6208 and 4.6605 ns at a register clock pin), every clk_800 low phase, from the clock path's unequal rise and fall delays; miss | run 017 (27f08c8), `make switch-sim-netlist` |
-| Rate switch on the routed netlist: switch time, packets | at most 93.75 ns; correct | 84.06 ns slow, 82.71 ns fast; correct at both corners | run 017 (27f08c8), `make switch-sim-netlist` |
-| Cells at synthesis | plan corrected to about 54,000 | 54,012 logic cells | run 017 (27f08c8), sign-off size |
-| Outline (die area) | at most 4,300,000 um2 | 4,293,288 um2 | run 017 (27f08c8), sign-off goals |
-| Starting utilization | 53% | 52.9% at the floorplan, 58.8% on the final layout | run 017 (27f08c8), `make ci-floorplan-final` in make signoff |
-| Setup slack, routed, slow corner | at least 0 | mode_a +0.289 ns, mode_b +0.913 ns, shift +8.215 ns | run 017 (27f08c8), sign-off |
-| Hold slack, routed | at least 0 | +0.031 ns fast, +0.079 ns typical, +0.154 ns slow, all modes (run 016: -0.056 ns fast at 4 SRAM data inputs) | run 017 (27f08c8), sign-off |
-| Clock items (tree, port skew, clock pin slew at typical) | tree built; port skew at most 0.5 ns; slew at most 150 ps | pass: core_clk port skew 0.143 ns, link_clk 0.033 ns, scan_clk 0.706 ns (at most 1.2); slew 131.4 ps, 0 of 6815 pins over | run 017 (27f08c8), sign-off |
-| Electrical (slew, capacitance, fanout, port buffers) | Liberty's limits, fanout 8, a buffer at each switching port | pass: worst SRAM input slew 0.4015 ns of 0.595, worst SRAM output load 47.86 fF of 64 (run 016: bank_0 A_DOUT[36] 76.1 fF) | run 017 (27f08c8), sign-off |
-| Core tree insertion, skew, slow | at most 2.7 ns, 0.6 ns | pass: 2.597 ns, 0.465 ns (mode_a); 2.577 ns, 0.465 ns (mode_b); 2.381 ns, 0.465 ns (shift) | run 017 (27f08c8), `make check-clock-tree` (sign-off's extraction) |
-| Core tree insertion, skew, fast | at most 2.7 ns, 0.6 ns | pass: 1.206 ns, 0.238 ns (mode_a); 1.199 ns, 0.238 ns (mode_b); 1.111 ns, 0.238 ns (shift) | run 017 (27f08c8), `make check-clock-tree` |
-| Link tree insertion, skew, slow | at most 2.7 ns, 0.6 ns | pass: 1.160 ns, 0.105 ns (mode_a, mode_b); 1.412 ns, 0.105 ns (shift) | run 017 (27f08c8), `make check-clock-tree` |
-| Static IR drop | at most 3% per rail | 0.097% VDD, 0.080% VSS | run 017 (27f08c8), sign-off |
-| Router violations, LVS | none | 0, clean | run 017 (27f08c8), sign-off |
-| Antenna | none | 0 nets | run 017 (27f08c8), sign-off |
-| DRC (kit deck, no waiver) | clean | clean, 862 rules in make signoff's run, 590 in the release run (density not checked by either) | run 017 (27f08c8), sign-off |
-| Power (workload, typical) | none | 84.64 mW | run 017 (27f08c8), sign-off |
-| Hand-off SDC against sign-off | within 10 ps | within 3.1 ps, every mode and corner (54 figures) | run 017 (27f08c8), `make check-handoff-sdc` |
-| Liberty views against the flat layout | within 20 ps | within 2.1 ps, every mode, slow and fast; LEF pin sides and keep-out pass | run 017 (27f08c8), `make check-views` |
+| Power (workload, typical corner, mode_a) | at most 72.0 mW | 68.22 mW (release 1.1: 84.64 mW, -19.4%) | run 018 (087673f), sign-off |
+| Power in mode_b (own measurement, the same workload with rate_sel held at 1) | none | 54.73 mW (release 1.1: 67.89 mW); the method reads 67.92 mW in mode_a | run 018 (087673f), `make power` |
+| Sustained input rate (`sustained_beats_per_kcycle`) | at least 833 | 833.3 | run 018 (087673f), sign-off bench, run test=workload |
+| Bench, coverage, mutants | 12 runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass; lines 100%, branches 99.4%; mutants 28 of 30 and 19 of 20 | run 018 (087673f), sign-off; doc/verification.rst |
+| Rate switch on the RTL: shortest core_clk phase | at least 4.6875 ns | 4.6875 ns (19 passed, 0 failed) | run 018 (087673f), `make switch-sim`, 16 seeds |
+| Rate switch on the RTL: switch time | at most 8 clk_640 cycles (93.75 ns) | 84.04 ns | run 018 (087673f), `make switch-sim`, 16 seeds |
+| Rate switch on the routed netlist: shortest core_clk phase | at least 4.6875 ns | 4.5857 ns slow, 4.6477 ns fast at the tree root (4.6203 and 4.6604 ns at a register clock pin), every clk_800 low phase, from the clock path's unequal rise and fall delays; miss | run 018 (087673f), `make switch-sim-netlist` |
+| Rate switch on the routed netlist: switch time, packets | at most 93.75 ns; correct | 84.30 ns slow, 82.84 ns fast; correct at both corners | run 018 (087673f), `make switch-sim-netlist` |
+| Cells at synthesis | plan corrected to about 54,000 | 49,796 logic cells (release 1.1: 54,012; the gated registers lost their load muxes) | run 018 (087673f), sign-off size |
+| Outline (die area) | at most 4,300,000 um2 | 4,252,266 um2, 2516.64 um by 1689.66 um (release 1.1: 4,293,288 um2); the core is sized from the synthesized area | run 018 (087673f), sign-off goals |
+| Starting utilization | 53% | 52.9% at the floorplan, 58.8% on the final layout | run 018 (087673f), `make ci-floorplan-final` in make signoff |
+| Setup slack, routed, slow corner | at least 0 | mode_a -0.0556 ns at one endpoint (bank_1 A_DOUT[32] to read_register[96]), miss; mode_b +0.804 ns, shift +8.212 ns. On the mend trial of f967adc: +0.164 ns (SIGNOFF PASS on the trial's layout) | run 018 (087673f), sign-off; trial: runs/018_mend_trial.txt |
+| Hold slack, routed | at least 0 | +0.030 ns fast, +0.077 ns typical, +0.119 ns slow, all modes | run 018 (087673f), sign-off |
+| Clock items (tree, port skew, clock pin slew at typical) | tree built; port skew at most 0.5 ns; slew at most 150 ps | pass: core_clk port skew 0.348 ns, link_clk 0.032 ns, scan_clk 0.703 ns (at most 1.2); slew 140.4 ps, 0 of 6815 pins over | run 018 (087673f), sign-off |
+| Electrical (slew, capacitance, fanout, port buffers) | Liberty's limits, fanout 8, a buffer at each switching port | pass: worst SRAM input slew 0.4236 ns of 0.595, worst SRAM output load 47.94 fF of 64 | run 018 (087673f), sign-off |
+| Core tree insertion, skew, slow | at most 2.7 ns, 0.6 ns | pass: 2.672 ns, 0.459 ns (mode_a); 2.684 ns, 0.459 ns (mode_b); 2.472 ns, 0.459 ns (shift); insertion 16 ps inside the limit in mode_b | run 018 (087673f), `make check-clock-tree` (sign-off's extraction) |
+| Core tree insertion, skew, fast | at most 2.7 ns, 0.6 ns | pass: 1.281 ns, 0.269 ns (mode_a); 1.283 ns, 0.269 ns (mode_b); 1.194 ns, 0.269 ns (shift) | run 018 (087673f), `make check-clock-tree` |
+| Link tree insertion, skew, slow | at most 2.7 ns, 0.6 ns | pass: 1.191 ns, 0.106 ns (mode_a, mode_b); 1.457 ns, 0.106 ns (shift) | run 018 (087673f), `make check-clock-tree` |
+| Static IR drop | at most 3% per rail | 0.082% VDD, 0.068% VSS | run 018 (087673f), sign-off |
+| Router violations, LVS | none | 0, clean | run 018 (087673f), sign-off |
+| Antenna | none | 0 nets | run 018 (087673f), sign-off |
+| DRC (kit deck, no waiver) | clean | clean, 862 rules in make signoff's run, 590 in the release run (density not checked by either) | run 018 (087673f), sign-off |
+| Hand-off SDC against sign-off | within 10 ps | within 2.2 ps, every mode and corner (54 figures) | run 018 (087673f), `make check-handoff-sdc` |
+| Liberty views against the flat layout | within 20 ps | within 0.4 ps, every mode, slow and fast; LEF pin sides and keep-out pass | run 018 (087673f), `make check-views` |
 
 The block is flat, so there is no hierarchy to time flat.
 
