@@ -392,4 +392,8 @@ other group and own check passes but the netlist rate switch (pending, as
 in release 1.1). Open: a make signoff of a commit with the mend rounds'
 setup bar, from an empty build folder, and its release run. Not checked:
 the density rules (neither DRC run checks them), and the rate switch's
-power.
+power. runs/018_worst_paths.txt holds the worst paths per mode
+(flow/scripts/worst_paths.py on the release run's reports), and
+runs/018_floorplan.png and runs/018_layout.png show this run's layout
+(``make floorplan-picture`` and ``make picture`` in the run's clone after
+make signoff).

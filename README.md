@@ -14,7 +14,8 @@ Registers that hold on most cycles run on gated clocks.
 ![floorplan of run 017's layout: SRAM macros, the monitor keep-out and the cells shaded by unit](runs/floorplan.png)
 
 The floorplan picture (runs/floorplan.png, `make floorplan-picture`) shows
-run 017's layout. Synthesis keeps unit names only on registers and macros, so
+run 017's layout, release 1.1's. runs/018_floorplan.png and
+runs/018_layout.png show run 018's, with the clock gates. Synthesis keeps unit names only on registers and macros, so
 each unnamed logic cell is shaded with the unit of its nearest named
 neighbours through signal nets. runs/layout.png is the all-layer picture.
 
