@@ -49,8 +49,10 @@ set_false_path -hold -from $core_reset -to [get_clocks link_clk]
 
 # The link reset into the core domain: a level into its core_clk synchronizer,
 # and the clear of the core side's pointer registers. When the link reset
-# releases first, core_clk is still stopped by the core reset, so no edge
-# meets the release.
+# releases first, core_clk may already run, but every register that the
+# clear releases keeps its value on the next edges: the write pointer holds
+# because the core reset keeps link_held set, and the read pointer
+# synchronizer samples a read pointer of zero.
 set_max_delay $core_clk_period -ignore_clock_latency -from $link_reset -to [get_clocks core_clk]
 # Removal against an unrelated edge.
 set_false_path -hold -from $link_reset -to [get_clocks core_clk]

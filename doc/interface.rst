@@ -523,7 +523,11 @@ gives the effect of each reset alone.
        beats taken before then still go out in order. It then empties the
        FIFO. If a packet is in progress at that point, the link side ends it
        with one beat of zero data and ``link_last`` high, after the beat it
-       presents, if any, has been transferred.
+       presents, if any, has been transferred. Where the packet has already
+       had 32 beats, one beat of zero data with ``link_last`` low goes ahead
+       of the end beat. A cut packet therefore has ``link_last`` on a beat
+       other than the 33rd, which is how the link block tells it from a
+       whole packet.
    * - ``link_rst_n``
      - ``link_valid`` goes low at once and stays low until release. The FIFO
        is emptied. The packet in progress in the packetizer is dropped, and

@@ -210,6 +210,15 @@ leaves out, 0.6 ns on each tree: 8.0 - 1.2 = 6.8 ns in both modes. The
 storage and the reset crossings are bounded by one destination period. No clock groups are
 declared between the two clocks, since a group would remove the bounds.
 
+The pointer clear, asserted only while both resets are, has no removal
+check against the other domain's clock. The first reset to release leaves
+the other side in reset, and no register that the clear releases changes on
+the next edges. Released by the link reset, the core side may already be
+clocked while its reset synchronizer holds it, but the core reset keeps
+link_held set, so the write pointer holds, and the read pointer synchronizer
+samples a read pointer of zero. Released by the core reset, the link reset
+holds the read pointer on a write pointer of zero.
+
 In shift mode both trees carry scan_clk, so paths between the trees are timed
 for hold, and FIFO paths from the short link tree into the long core tree
 need delay cells.

@@ -47,8 +47,11 @@ module async_fifo (
   // reading in a link reset, so the clear never meets a side that uses the
   // FIFO. A reset of one side alone leaves the pointers in step, and the link
   // side empties the FIFO by moving its read pointer instead. The clear is
-  // released by either reset, at a time when no pointer is about to change,
-  // so each domain takes the other's release without a synchronizer.
+  // released by either reset while the other still holds its side, and no
+  // register that it releases changes on the following edges: the core reset
+  // keeps link_held set, so the write pointer holds, and the read pointer
+  // stays on a write pointer of zero. Each domain therefore takes the other's
+  // release without a synchronizer.
   logic       pointer_reset_n;
   logic [3:0] write_gray;
   logic [3:0] read_gray;

@@ -147,7 +147,7 @@ scheme = "other"
 modes  = ["mode_a", "mode_b"]
 from   = ["u_core_reset_sync.release_stage", "u_link_reset_sync.release_stage"]
 to     = ["u_async_fifo.*"]
-reason = "the FIFO pointers clear only while both resets are asserted; when the core reset releases first the link reset still holds the read pointer on a write pointer of zero, and when the link reset releases first core_clk is still stopped, so no release changes a pointer bit"
+reason = "the FIFO pointers clear only while both resets are asserted; when the core reset releases first the link reset still holds the read pointer on a write pointer of zero, and when the link reset releases first the core reset still holds link_held, so the write pointer keeps its value, and the read pointer synchronizer samples a read pointer of zero, so no release changes a pointer bit"
 
 # ------------------------------------------------------------------------------
 # Scan
