@@ -132,7 +132,9 @@ south edge. The table gives their periods.
 The clock mux (clock_select) passes one rate clock to the core tree, so the
 core tree's clock is a generated clock, core_clk, on the mux output. The top
 must bring both rate clocks to the block at all times, including during
-core_rst_n, because the mux's synchronizers run on them.
+core_rst_n, because the mux's synchronizers run on them. link_clk must also
+run at all times. A stop of link_clk outside a reset is outside the interface
+specification.
 
 The insertion delay from each clock port to the registers and macro clock
 pins is given below, at the slow and fast corners, with sign-off's
@@ -178,8 +180,8 @@ new leg starts after it, so no high or low phase on core_clk is shorter than
 of rate_sel. The beamformer holds bf_valid low from the change until then,
 and resumes on the new clock. No reset is needed.
 
-The rate-switch simulation (``make switch-sim``) gives these figures on the
-RTL over 16 random phases.
+The rate-switch simulation (``make switch-sim``, run 018) gives these
+figures on the RTL over 16 random phases.
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +194,7 @@ RTL over 16 random phases.
      - 4.6875 ns
      - at least 4.6875 ns
    * - slowest switch
-     - 82.8 ns
+     - 84.04 ns
      - 93.75 ns (8 clk_640 cycles)
    * - packets after the switch
      - correct
@@ -215,8 +217,11 @@ miss is listed as open.
 ========
 
 Each domain has its own active-low reset, asserted asynchronously and
-released through a synchronizer. At power-up both are asserted together.
-The table gives the minimum lengths.
+released through a synchronizer. At power-up both are asserted together. A
+simulation must assert each reset after time zero (start it high, then take
+it low). Held low from time zero, the core reset synchronizer, whose clock is
+stopped during the reset, gets no edge, and a two-state simulation can leave
+the core side at its start values. The table gives the minimum lengths.
 
 .. list-table::
    :header-rows: 1
@@ -228,14 +233,20 @@ The table gives the minimum lengths.
    * - ``core_rst_n``
      - 200 ns
      - clk_800, clk_640 and link_clk running; a beat is accepted from the
-       8th rising edge of the selected clock after release
+       8th rising edge of the selected clock after release, or from the
+       11th where rate_sel changed within 8 clk_640 cycles before release
    * - ``link_rst_n``
      - 200 ns
-     - clk_800, clk_640 and link_clk running; the first beat can be
-       presented from the 4th rising edge of link_clk after release
+     - clk_800, clk_640 and link_clk running; link_valid is low at the
+       first three rising edges of link_clk after release
 
 Each reset may be asserted alone afterwards, in mid-traffic, as the interface
 specification describes in section 9.
+
+A link reset drops link_valid at once, so the packet that the link block is
+receiving ends without link_last. link_rst_n must therefore also reset the
+link block's receive side, which discards that packet. The first beat after
+release is a header.
 
 6 Port budgets
 ==============

@@ -151,6 +151,8 @@ change of ``rate_sel``. The core logic keeps its state across a switch.
 
 The beamformer is clocked from the same source as ``core_clk``. It must hold
 ``bf_valid`` low from the change of ``rate_sel`` until the switch is complete.
+A change within 8 cycles of ``clk_640`` before ``core_rst_n`` rises follows
+section 9.2 instead.
 A frame that is cut short by a switch is never sent (section 7.2).
 
 With ``test_mode`` high, ``scan_clk`` clocks both the core tree and the link
@@ -229,9 +231,8 @@ beat.
 
 Writes go to shadow registers. The table lists every register. A write to an
 address not listed has no effect at all, and does not count as a write
-below. A write of ``GROUP_COUNT`` stores bits 4:0 of the value. There is no
-read access. ``core_rst_n``
-returns every register to its reset value.
+below. There is no read access. ``core_rst_n`` returns every register to its
+reset value.
 
 .. list-table::
    :header-rows: 1
@@ -256,8 +257,8 @@ returns every register to its reset value.
      - ``GROUP_COUNT``
      - 4:0
      - 24
-     - number of 8-slot groups in use, ``G``; 0 is stored as 1, and values
-       above 24 as 24
+     - number of 8-slot groups in use, ``G``. A write takes bits 4:0 of
+       the value, and of these stores 0 as 1 and 25 to 31 as 24.
    * - 0x03
      - ``STATION``
      - 15:0
@@ -317,6 +318,10 @@ A set is loaded as follows.
 A frame's set is therefore fixed by the configuration writes made before its
 first beat, and a write made during the frame applies from the next first
 beat that follows a ``COMMIT``.
+
+After a core reset both sets hold the registers' reset values, and beats
+before the first frame use them. A first frame that meets an update in
+progress therefore keeps these values too.
 
 Two first beats less than 8 cycles apart are outside this specification. The
 beats of the frame two back may then still be in the lanes and read the
@@ -425,6 +430,10 @@ buffer and the reader drains at most one.
        copies the frame's label fields into that buffer's record
    * - first beat of a frame, writer idle, no buffer free
      - the frame is dropped whole and counted; its beats are ignored
+   * - first beat of a frame at the writer on the edge at which the reader
+       frees a buffer, writer idle
+     - that buffer is still busy for this beat, so the frame takes the other
+       buffer if it is free and is dropped otherwise
    * - other accepted beat, writer filling
      - the word is written and counted
    * - other accepted beat, writer idle
@@ -438,6 +447,38 @@ buffer is free. After a core reset both buffers are free and the writer waits
 for the first beat of a frame, so only complete frames are ever sent, and a
 complete frame is sent without waiting for the next one. The sample count of
 a dropped frame is used up, so the gap shows in the headers.
+
+With ``link_ready`` high the FIFO never fills, and the reader takes one beat
+per core cycle. A packet then takes 33 cycles and a frame ``33 * G`` cycles,
+with no gap between its packets. The table gives the timing of a frame with
+the reader idle and ``link_ready`` high, in ``core_clk`` edges counted from
+the edge at which the port register captures the frame's last beat (edge 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 8
+     - the writer writes the last word, and the buffer is full
+   * - 9
+     - the reader takes the buffer
+   * - 13
+     - the header of packet 0 is written to the FIFO
+   * - ``10 + 33 * G``
+     - the last word is in the read data register, and the buffer is free
+   * - ``12 + 33 * G``
+     - the frame's last beat is written to the FIFO
+
+A beat written to an empty FIFO is presented at the link port
+(``link_valid`` high) from the third rising edge of ``link_clk`` after the
+``core_clk`` edge that writes it, which is 2 to 3 ``link_clk`` cycles later
+by the phase of the clocks. The header of a frame is therefore presented 13
+``core_clk`` cycles plus 2 to 3 ``link_clk`` cycles after edge 0, which is
+137.9 to 145.9 ns on ``clk_800`` and 168.3 to 176.3 ns on ``clk_640``. A
+buffer is free 2 ``core_clk`` cycles before its frame's last beat is written
+to the FIFO. A frame that completes while the reader drains the other buffer
+waits until that buffer is free.
 
 The writer uses one bank of its buffer per cycle and the reader both banks
 of the other buffer, so the banks never see two requests in one cycle.
@@ -490,6 +531,8 @@ value and are cleared by ``core_rst_n``.
 A beat is transferred on a rising edge of ``link_clk`` at which
 ``link_valid`` and ``link_ready`` are both high. While ``link_valid`` is high
 and ``link_ready`` low, ``link_data`` and ``link_last`` hold their values.
+Once raised, ``link_valid`` stays high until the beat is transferred, except
+at a link reset.
 ``link_valid`` can drop between the beats of a packet, since the link clock
 is faster than the core clock. The link block may hold ``link_ready`` low for
 any time, and it may raise it without waiting for ``link_valid``.
@@ -505,8 +548,12 @@ drains stays in use, so a long stall leads to dropped frames at the writer
 ----------
 
 Each domain has its own reset, asserted asynchronously and released through a
-synchronizer. Both resets must be asserted together at power-up. The table
-gives the effect of each reset alone.
+synchronizer. Both resets must be asserted together at power-up. A
+simulation must assert each reset after time zero (start it high, then take
+it low). Held low from time zero, the core reset synchronizer, whose clock
+is stopped during the reset, gets no edge, and a two-state simulation can
+leave the core side at its start values. The table gives the effect of each
+reset alone.
 
 .. list-table::
    :header-rows: 1
@@ -533,8 +580,9 @@ gives the effect of each reset alone.
        is emptied. The packet in progress in the packetizer is dropped, and
        so is every packet that the reader starts while the core side still
        sees the link side in reset, which lasts until at most 4 ``core_clk``
-       cycles after release. Packets are dropped whole. The lanes and the
-       corner turn run on.
+       cycles after release. The reader takes one beat per core cycle while
+       it drops, as in operation. Packets are dropped whole. The lanes and
+       the corner turn run on.
 
 A reset of one side never clears a FIFO pointer while the other side uses
 it. The side that is not in reset first stops using the FIFO. The link side
@@ -550,6 +598,12 @@ stop of the clock mux and the emptying of the FIFO.
 
 After ``core_rst_n`` rises, a beat on any of the first five rising edges of
 the selected clock is ignored, a beat on the 6th or 7th edge may be accepted
-or ignored, and every beat from the 8th edge on is accepted. After ``link_rst_n`` rises, the first beat can
-be presented from the 4th rising edge of ``link_clk`` on, and ``link_ready``
-is observed from the first edge.
+or ignored, and every beat from the 8th edge on is accepted. If ``rate_sel``
+changes within 8 cycles of ``clk_640`` before ``core_rst_n`` rises,
+``core_clk`` starts on the newly selected clock. A beat on any of the first
+five rising edges of that clock after the rise is then ignored, a beat on
+the 6th to 10th edge may be accepted or ignored, and every beat from the
+11th edge on is accepted.
+
+After ``link_rst_n`` rises, ``link_valid`` is low at the first three rising
+edges of ``link_clk``, and ``link_ready`` is observed from the first edge.

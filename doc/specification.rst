@@ -413,10 +413,13 @@ open only when a committed update is taken from the shadows.
 Every register has an asynchronous reset from the synchronized core reset,
 so the gated registers take their reset values while the core clock is
 stopped. Each gate in the configuration and label records also opens while
-that reset is asserted. A simulation that holds the reset low from time
-zero sees no reset edge, and the registers then take their reset values on
-the core clock edges that the synchronizer gives before it releases, as the
-free registers do.
+that reset is asserted. Where a simulation starts with the synchronized
+reset low and gives it no falling edge, the gated registers take their reset
+values on the core clock edges between the rise of core_rst_n and the
+synchronizer's release, as the free registers do. A synchronizer that starts
+released gets no edge, since the core clock is stopped during the reset, and
+the core side then never resets. A simulation must therefore assert
+core_rst_n after time zero.
 
 A gate's clock pin lies ahead of its registers' clock pins by the gate, its
 buffer and the levels below it: four cells for the gates in the table other
