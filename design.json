@@ -78,7 +78,7 @@
       "+test=reset_sweep +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=mode_b +seed=9",
       "+test=vectors +cases=two_group_frames,one_group_back_to_back,commit_and_drops",
-      "+test=core_reset +seed=11",
+      "+test=core_reset,cut_packets +seed=11",
       "+test=link_reset +seed=12"
     ]
   },

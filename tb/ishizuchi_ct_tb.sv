@@ -28,6 +28,7 @@ module ishizuchi_ct_tb;
   localparam int READY_LOW         = 1;
   localparam int READY_HOLD_HEADER = 2;
   localparam int READY_HOLD_LAST   = 3;
+  localparam int READY_HIGH        = 4;
 
   localparam int ORDER_SEQUENTIAL = 0;
   localparam int ORDER_ROTATE     = 1;
@@ -48,6 +49,12 @@ module ishizuchi_ct_tb;
   // Link reset: packets the reader may start in 200 ns plus 4 cycles, the
   // packet in the packetizer and the tail of one in the FIFO.
   localparam int RESYNC_PACKET_LIMIT = 4;
+
+  // Core resets placed late in a packet: link_clk edges of backpressure that
+  // fill the FIFO behind the port, and packets let past while waiting for a
+  // gap on the port at the wanted beat.
+  localparam int CUT_STALL_EDGES = 16;
+  localparam int CUT_ATTEMPTS    = 120;
 
   localparam int STIM_WORDS   = 262144;
   localparam int EXPECT_WORDS = 131072;
@@ -149,6 +156,7 @@ module ishizuchi_ct_tb;
   bit         link_sample;
   bit         sampled_valid;
   bit         in_packet;
+  int         port_beats;
   bit         holding;
   logic [127:0] held_data;
   logic       held_last;
@@ -160,6 +168,7 @@ module ishizuchi_ct_tb;
   longint     transfers;
   longint     packets_seen;
   int         zero_beats_seen;
+  int         fill_beats_seen;
   int         tail_beats_seen;
   int         packets_skipped;
   int         core_resets;
@@ -186,6 +195,7 @@ module ishizuchi_ct_tb;
   logic [39:0] inside_writes [$];
   bit       traffic_stop;
   bit       traffic_running;
+  bit       cut_done;
 
   // ==========================================================================
   // Bench procedures
@@ -220,7 +230,8 @@ module ishizuchi_ct_tb;
 
     function string describe(link_beat_t beat);
       if (beat.frame == -1) begin
-        return "zero beat after core reset";
+        return beat.last ? "zero beat after core reset" :
+                           "zero beat without link_last after core reset";
       end
       if (beat.frame < 0) begin
         return $sformatf("vector beat %0d", PACKET_BEATS * beat.packet + beat.beat);
@@ -339,7 +350,8 @@ module ishizuchi_ct_tb;
     endfunction
 
     // Core reset tail: the beats that the link side did not take, and the
-    // end beat when no packet is left open.
+    // end beat when no packet is left open. A packet that has had 32 beats
+    // gets a zero beat without link_last ahead of its end beat.
     function void skip_reset_tail(logic [127:0] data, logic last);
       if (expected.size() > 0 && expected[0].optional &&
           (data !== expected[0].data || last !== expected[0].last)) begin
@@ -350,6 +362,39 @@ module ishizuchi_ct_tb;
       if (expected.size() > 0 && expected[0].frame == -1 && !in_packet) begin
         void'(expected.pop_front());
       end
+      if (expected.size() > 0 && expected[0].frame == -1 && expected[0].last && in_packet &&
+          port_beats == PACKET_BEATS - 1) begin
+        expected.push_front(reset_zero_beat(1'b0));
+      end
+    endfunction
+
+    function link_beat_t reset_zero_beat(logic last);
+      link_beat_t beat;
+      beat.data     = '0;
+      beat.last     = last;
+      beat.optional = 0;
+      beat.frame    = -1;
+      beat.packet   = -1;
+      beat.beat     = -1;
+      return beat;
+    endfunction
+
+    // A whole packet has 33 beats with link_last on the 33rd. A packet that
+    // ends on a zero beat of a core reset is a cut one, and its link_last
+    // must fall on another beat.
+    function void count_packet_beat(logic last, bit cut);
+      port_beats++;
+      if (!last) begin
+        return;
+      end
+      if (cut && port_beats == PACKET_BEATS) begin
+        report_error($sformatf("packet cut by a core reset has link_last on beat %0d, as a whole packet",
+                               port_beats));
+      end else if (!cut && port_beats != PACKET_BEATS) begin
+        report_error($sformatf("packet has link_last on beat %0d instead of beat %0d",
+                               port_beats, PACKET_BEATS));
+      end
+      port_beats = 0;
     endfunction
 
     function void check_transfer(logic [127:0] data, logic last);
@@ -363,6 +408,7 @@ module ishizuchi_ct_tb;
       if (expected.size() == 0) begin
         report_error($sformatf("beat not predicted: data %032h last %0b%s", data, last,
                                flushed_note(data)));
+        count_packet_beat(last, 0);
         in_packet = !last;
         return;
       end
@@ -381,9 +427,13 @@ module ishizuchi_ct_tb;
       end
       if (beat.frame == -1) begin
         zero_beats_seen++;
+        if (!beat.last) begin
+          fill_beats_seen++;
+        end
       end else if (beat.last) begin
         packets_seen++;
       end
+      count_packet_beat(last, beat.frame == -1);
       in_packet = !last;
     endfunction
 
@@ -393,10 +443,11 @@ module ishizuchi_ct_tb;
     // Core reset: the beat on the link, if any, is still transferred, and up
     // to two further beats that the link side took before it saw the reset
     // follow in order. A packet left open after them is closed by one beat of
-    // zero data with link_last. With both resets nothing more is sent.
+    // zero data with link_last, and one without link_last goes first where
+    // the packet has had 32 beats (see skip_reset_tail). With both resets
+    // nothing more is sent.
     function void checker_core_reset(bit with_link);
       link_beat_t tail [$];
-      link_beat_t closing;
       bit         presented;
       int         further;
       presented      = link_valid && link_rst_n && !with_link;
@@ -422,23 +473,18 @@ module ishizuchi_ct_tb;
         void'(expected.pop_front());
       end
       if (with_link) begin
-        in_packet = 0;
+        in_packet  = 0;
+        port_beats = 0;
         return;
       end
 
       // end beat, due only if a packet is still open when it is reached
-      closing.data     = '0;
-      closing.last     = 1'b1;
-      closing.optional = 0;
-      closing.frame    = -1;
-      closing.packet   = -1;
-      closing.beat     = -1;
-      tail.push_back(closing);
+      tail.push_back(reset_zero_beat(1'b1));
       foreach (tail[i]) begin
         expected.push_back(tail[i]);
       end
-      $display("NOTE %0.3f ns core reset: beat presented %0b, packet open %0b, further beats allowed %0d",
-               $realtime, presented, in_packet, further);
+      $display("NOTE %0.3f ns core reset: beat presented %0b, packet open %0b after %0d beats, further beats allowed %0d",
+               $realtime, presented, in_packet, port_beats, further);
     endfunction
 
     // Whether a predicted beat must still come. Beats of a core reset tail may
@@ -470,6 +516,7 @@ module ishizuchi_ct_tb;
         end
       end
       in_packet                   = 0;
+      port_beats                  = 0;
       holding                     = 0;
       resync_pending              = !with_core;
       first_after_release_pending = 1;
@@ -1556,6 +1603,175 @@ module ishizuchi_ct_tb;
     endtask
 
     // ========================================================================
+    // Test: core resets late in a packet
+    // ========================================================================
+    function void set_cut_done(bit value);
+      cut_done = value;
+    endfunction
+
+    // Lets the beats ahead of the end beat go, one link_clk edge at a time,
+    // until a zero beat waits on the port or the packet has ended.
+    task present_zero_beat();
+      int edges;
+      edges = 0;
+      @(posedge link_clk);
+      #(READY_DELAY / 2.0);
+      while (in_packet && !(link_valid === 1'b1 && link_data === '0) && edges < 40) begin
+        ready_mode = READY_HIGH;
+        @(posedge link_clk);
+        #(READY_DELAY / 2.0);
+        edges++;
+      end
+      ready_mode = READY_LOW;
+    endtask
+
+    // Asserts core_rst_n between two link_clk edges once the port has
+    // transferred the given number of beats of a packet, with the next beat
+    // presented or not and link_ready as asked. Where the next beat must be
+    // missing, packets are let past until one has a gap there.
+    task place_cut(input int beats, input bit presented, input bit ready_low, input bit second);
+      bit placed;
+      bit stalled;
+      bit passing;
+      int attempts;
+      int hold;
+      placed     = 0;
+      stalled    = 0;
+      passing    = 0;
+      attempts   = 0;
+      ready_mode = READY_HIGH;
+      while (!placed) begin
+        @(posedge link_clk);
+        #(READY_DELAY / 2.0);
+        if (port_beats == beats && link_valid === presented) begin
+          placed = 1;
+        end else if (port_beats == beats) begin
+          passing = 1;
+        end else if (presented && !stalled && port_beats == beats - 1) begin
+
+          // backpressure, so that the FIFO holds the beat after the cut
+          ready_mode = READY_LOW;
+          repeat (CUT_STALL_EDGES) @(posedge link_clk);
+          #(READY_DELAY / 2.0);
+          ready_mode = READY_HIGH;
+          stalled    = 1;
+        end else if (port_beats != beats - 1) begin
+          if (passing) begin
+            attempts++;
+          end
+          passing = 0;
+          stalled = 0;
+        end
+        if (!placed && attempts >= CUT_ATTEMPTS) begin
+          report_error($sformatf("no packet reached beat %0d with the next beat presented %0b",
+                                 beats, presented));
+          placed = 1;
+        end
+      end
+
+      // link_ready at the fall
+      ready_mode = ready_low ? READY_LOW : READY_HIGH;
+      #(READY_DELAY);
+      $display("NOTE %0.3f ns cut after %0d beats, next beat presented %0b, link_ready %0b, %0d packets let past",
+               $realtime, port_beats, link_valid, link_ready, attempts);
+      if (port_beats != beats || link_valid !== presented || link_ready !== !ready_low) begin
+        report_error("bench did not place the core reset as asked");
+      end
+      hold = $urandom_range(2, 40);
+      fork
+        pulse_resets(1, 0);
+        begin
+          if (ready_low && !second) begin
+            repeat (hold) @(posedge link_clk);
+            #(READY_DELAY / 2.0);
+            ready_mode = READY_HIGH;
+          end
+        end
+      join
+
+      // second core reset while the end beat waits on link_ready
+      if (second) begin
+        repeat (20) @(posedge link_clk);
+        present_zero_beat();
+        $display("NOTE %0.3f ns second core reset, zero beat waiting %0b, packet open %0b after %0d beats",
+                 $realtime, link_valid === 1'b1 && link_data === '0, in_packet, port_beats);
+        fork
+          pulse_resets(1, 0);
+          begin
+            repeat (hold) @(posedge link_clk);
+            #(READY_DELAY / 2.0);
+            ready_mode = READY_HIGH;
+          end
+        join
+      end
+      set_cut_done(1);
+    endtask
+
+    // One cut, then a frame to show that the packets after it are whole.
+    task cut_case(input int beats, input bit presented, input bit ready_low, input bit second);
+      set_cut_done(0);
+      fork
+        place_cut(beats, presented, ready_low, second);
+      join_none
+      traffic_until_core_reset(2);
+      while (!cut_done) begin
+        idle(1);
+      end
+      ride_out_core_reset();
+      configure(8'h02, 32'd2);
+      configure(8'h06, 32'd0);
+      send_frames(2, 1, 0);
+      settle();
+    endtask
+
+    task test_cut_packets();
+      string mode_name;
+      string next_name;
+      string ready_name;
+      set_phase("cut_packets_setup");
+      ready_mode    = READY_HIGH;
+      ready_percent = 100;
+      power_up(0);
+      default_traffic();
+      set_amplitudes(12, 15);
+      configure(8'h02, 32'd2);
+      configure(8'h06, 32'd0);
+      send_frames(2, 1, 0);
+      drain(20000);
+
+      // Random gaps in the input move the packets against link_clk, so that
+      // the beat after the cut is sometimes missing on the port.
+      idle_mode    = IDLE_RANDOM;
+      idle_percent = 4;
+
+      for (int mode = 0; mode < 2; mode++) begin
+        mode_name = "mode_a";
+        if (mode == 1) begin
+          set_phase("cut_packets_rate_switch");
+          switch_rate(1);
+          mode_name = "mode_b";
+        end
+        for (int beats = PACKET_BEATS - 4; beats < PACKET_BEATS; beats++) begin
+          for (int presented = 0; presented < 2; presented++) begin
+            for (int ready_low = 0; ready_low < 2; ready_low++) begin
+              next_name  = presented == 1 ? "next_presented" : "gap";
+              ready_name = ready_low == 1 ? "low" : "high";
+              set_phase($sformatf("cut_packets_%s_%0d_beats_%s_ready_%s", mode_name, beats,
+                                  next_name, ready_name));
+              cut_case(beats, presented, ready_low, presented == 1 && ready_low == 1);
+            end
+          end
+        end
+      end
+
+      set_phase("cut_packets_fill_beats");
+      $display("NOTE %0d zero beats without link_last", fill_beats_seen);
+      if (fill_beats_seen == 0) begin
+        report_error("no core reset left a packet open after 32 beats");
+      end
+    endtask
+
+    // ========================================================================
     // Test: vectors from the reference model
     // ========================================================================
     task run_vector_case(input string name);
@@ -1734,6 +1950,9 @@ module ishizuchi_ct_tb;
         READY_LOW: begin
           ready = 1'b0;
         end
+        READY_HIGH: begin
+          ready = 1'b1;
+        end
         READY_HOLD_HEADER: begin
           ready = !(expected.size() > 0 && expected[0].frame >= 0 && expected[0].beat == 0);
         end
@@ -1866,7 +2085,9 @@ module ishizuchi_ct_tb;
   // Main
   // ==========================================================================
   initial begin : main
-    real period_argument;
+    real   period_argument;
+    string name;
+    int    tests;
 
     // state
     errors              = 0;
@@ -1889,6 +2110,7 @@ module ishizuchi_ct_tb;
     link_sample         = 0;
     sampled_valid       = 0;
     in_packet           = 0;
+    port_beats          = 0;
     holding             = 0;
     held_data           = '0;
     held_last           = 0;
@@ -1900,6 +2122,7 @@ module ishizuchi_ct_tb;
     transfers           = 0;
     packets_seen        = 0;
     zero_beats_seen     = 0;
+    fill_beats_seen     = 0;
     tail_beats_seen     = 0;
     packets_skipped     = 0;
     core_resets         = 0;
@@ -1910,6 +2133,7 @@ module ishizuchi_ct_tb;
     workload_sample     = 0;
     traffic_stop        = 0;
     traffic_running     = 0;
+    cut_done            = 0;
     for (int p = 0; p < PAIRS; p++) begin
       last_capture[p]   = -100;
       amplitude_bits[p] = 12;
@@ -1964,22 +2188,39 @@ module ishizuchi_ct_tb;
       end
     join_none
 
-    case (test_name)
-      "workload":       procedures.test_workload();
-      "smallest_map":   procedures.test_smallest_map();
-      "config_changes": procedures.test_config_changes();
-      "overflow":       procedures.test_overflow();
-      "tags":           procedures.test_tags();
-      "core_reset":     procedures.test_core_reset();
-      "link_reset":     procedures.test_link_reset();
-      "reset_sweep":    procedures.test_reset_sweep();
-      "mode_b":         procedures.test_mode_b();
-      "vectors":        procedures.test_vectors();
-      default:          procedures.report_error($sformatf("unknown test %s", test_name));
-    endcase
+    // A run can hold several tests, named with commas. Both resets together
+    // clear the design and the checker between two of them.
+    tests = 0;
+    name  = "";
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i < test_name.len() && test_name[i] != ",") begin
+        name = {name, string'(test_name[i])};
+        continue;
+      end
+      if (tests > 0) begin
+        procedures.pulse_resets(1, 1);
+      end
+      tests++;
 
-    // late beats that nothing predicted
-    procedures.idle(200);
+      case (name)
+        "workload":       procedures.test_workload();
+        "smallest_map":   procedures.test_smallest_map();
+        "config_changes": procedures.test_config_changes();
+        "overflow":       procedures.test_overflow();
+        "tags":           procedures.test_tags();
+        "core_reset":     procedures.test_core_reset();
+        "link_reset":     procedures.test_link_reset();
+        "reset_sweep":    procedures.test_reset_sweep();
+        "mode_b":         procedures.test_mode_b();
+        "cut_packets":    procedures.test_cut_packets();
+        "vectors":        procedures.test_vectors();
+        default:          procedures.report_error($sformatf("unknown test %s", name));
+      endcase
+      name = "";
+
+      // late beats that nothing predicted
+      procedures.idle(200);
+    end
     procedures.finish_run();
   end
 
