@@ -23,37 +23,57 @@ if { [llength $unmatched] } {
   incr failures
 }
 
-# Registers without a clock
+# Names that check_setup lists under one warning. A count that differs from
+# the names listed fails the check, to avoid passing on a line it cannot read.
+proc listed_names { log warning } {
+  global sdc failures
+  set pattern [format {There (?:is|are) (\d+) %s[^\n]*((?:\n[ \t]+\S[^\n]*)*)} $warning]
+  if { ![regexp $pattern $log match count block] } {
+    return {}
+  }
+  set names [lmap line [split [string trim $block] "\n"] { string trim $line }]
+  if { [llength $names] != $count } {
+    puts "FAIL $sdc: check_setup counts $count under '$warning' but lists [llength $names]"
+    incr failures
+  }
+  return $names
+}
+
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock
 set log [utl::teeStringEnd]
-if { [regexp {There are (\d+) unclocked register} $log line count] } {
-  puts "FAIL $sdc: $line"
+
+# Registers without a clock
+set unclocked [listed_names $log {unclocked register}]
+if { [llength $unclocked] } {
+  puts "FAIL $sdc: [llength $unclocked] unclocked register pins"
   incr failures
 }
 
-# Endpoints without a required time. check_setup also lists an endpoint
-# whose only fan-in is an asynchronous input, although set_max_delay bounds
-# it; such an endpoint counts as constrained when a bounded path reaches it.
+# Endpoints without a required time
+# check_setup names an output port bare and a pin as instance/pin. It also
+# lists a register whose only fan-in is an asynchronous input, although
+# set_max_delay bounds it, so a listed endpoint counts as constrained when a
+# path with a finite required time reaches it.
 set unbounded {}
-foreach line [split $log "\n"] {
-  if { ![regexp {^\s+(\S+/\S+)\s*$} $line match pin_name] } {
+foreach name [listed_names $log {unconstrained endpoint}] {
+  set endpoint [get_pins -quiet $name]
+  if { $endpoint eq "" } {
+    set endpoint [get_ports -quiet $name]
+  }
+  if { $endpoint eq "" } {
+    lappend unbounded $name
     continue
   }
-  set pin [get_pins -quiet $pin_name]
-  if { $pin eq "" } {
-    lappend unbounded $pin_name
-    continue
-  }
-  set path [find_timing_paths -to $pin -path_delay max]
+  set path [find_timing_paths -to $endpoint -path_delay max]
   if { [llength $path] == 0 || [get_property [lindex $path 0] slack] eq "INF" } {
-    lappend unbounded $pin_name
+    lappend unbounded $name
   }
 }
 if { [llength $unbounded] } {
   puts "FAIL $sdc: [llength $unbounded] unconstrained endpoints"
-  foreach pin_name $unbounded {
-    puts "  $pin_name"
+  foreach name $unbounded {
+    puts "  $name"
   }
   incr failures
 }
