@@ -10,7 +10,8 @@
 # extraction (flow/scripts/extract_corners.tcl, as sign-off extracts), times
 # it at the slow and fast corners, and mends only what is under or over its
 # bar: a delay cell on each hold endpoint under ECO_MEND_HOLD (ns), a
-# strong buffer at each SRAM net over ECO_MACRO_SLEW or ECO_MACRO_CAP, and
+# strong buffer at each SRAM net over ECO_MACRO_SLEW or ECO_MACRO_CAP and at
+# each net whose driver is over its Liberty capacitance or slew limit, and
 # resized cells on the setup paths under ECO_MEND_SETUP (ns). It then
 # legalizes, routes and repairs antennas as the ECO round does, and
 # writes the result in the ECO round's place. The extraction runs in a
@@ -30,10 +31,50 @@ source [file join [file dirname [info script]] eco_common.tcl]
 append drive_prefix _mend$round
 append hold_prefix  _mend$round
 
+# Nets whose driver is over its Liberty capacitance or slew limit at either
+# corner. Run 019's routing detoured a lane net to 318 fF behind a buf_1
+# (limit 300), which the main round, timing from pin boxes, had not seen. Each listed pin is checked against the violation count, so that a
+# line the pattern misses stops the round.
+proc electrical_nets_over {} {
+  global block
+  set over [dict create]
+  foreach check {max_capacitance max_slew} {
+    sta::redirect_string_begin
+    report_check_types -$check -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+      if { [regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+(-[0-9.e]+) \(VIOLATED\)\s*$} $line match pin_name slack] } {
+        lappend pins $pin_name
+      }
+    }
+    set count [expr { $check eq "max_capacitance" ? [sta::max_capacitance_violation_count] : [sta::max_slew_violation_count] }]
+    if { [llength [lsort -unique $pins]] != $count } {
+      utl::error FLW 936 "$check: [llength $pins] violations read from the report, $count counted"
+    }
+    foreach pin_name [lsort -unique $pins] {
+      set pin [get_pins $pin_name]
+      set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+      set ends [net_ends $net]
+      if { [llength $ends] == 0 || [dict exists $over [$net getName]] } {
+        continue
+      }
+      puts "$check over at $pin_name"
+      dict set over [$net getName] [list $net [lindex $ends 0]]
+    }
+  }
+  return $over
+}
+
 set sram_over  [sram_nets_over]
+dict for {name ends} [electrical_nets_over] {
+  if { ![dict exists $sram_over $name] } {
+    dict set sram_over $name $ends
+  }
+}
 set hold_left  [hold_endpoints $::env(ECO_MEND_HOLD)]
 set setup_left [setup_endpoints $::env(ECO_MEND_SETUP)]
-puts [format "mend check %d: %d SRAM nets over the bars, %d hold endpoints under %s ns, %d setup endpoints under %s ns" \
+puts [format "mend check %d: %d SRAM and electrical nets over the bars, %d hold endpoints under %s ns, %d setup endpoints under %s ns" \
         $round [dict size $sram_over] [expr { [llength $hold_left] / 2 }] $::env(ECO_MEND_HOLD) \
         [expr { [llength $setup_left] / 2 }] $::env(ECO_MEND_SETUP)]
 foreach {endpoint slack} $hold_left {

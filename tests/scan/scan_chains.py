@@ -267,10 +267,18 @@ def break_chain(text, netlist, chains, chain):
         plain = re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*(\[\d+\])?", name)
         return name if plain else f"\\{name} "
 
-    start = text.index(f" {verilog_name(target)} ")
-    end = text.index(";", start)
+    def cell_text(instance):
+        start = text.index(f" {verilog_name(instance)} ")
+        return start, text.index(";", start)
+
+    # The new net is written as the earlier flop's connection has it, since
+    # an escaped name with brackets reads like a bit of a vector
+    source_start, source_end = cell_text(flops[middle - 2])
+    new_text = re.search(r"\.SCD\(([^()]*)\)", text[source_start:source_end]).group(1)
+
+    start, end = cell_text(target)
     block = text[start:end]
-    moved = re.sub(r"\.SCD\(([^()]*)\)", lambda _: f".SCD({verilog_name(new_net)})", block, count=1)
+    moved = re.sub(r"\.SCD\(([^()]*)\)", lambda _: f".SCD({new_text})", block, count=1)
     print(f"broken copy: {target} SCD moved from {old_net} to {new_net}")
     return text[:start] + moved + text[end:]
 
