@@ -248,3 +248,23 @@ corner. A dash means that the stage was not reached.
      - 0
      - 0 (router), 0 antenna nets, deck clean
      - 1.0063e+06 (sign-off figure)
+   * - 019
+     - 1acdd91 (link output counts a cut packet's beats)
+     - make signoff from an empty build folder; release run: SIGNOFF FAIL
+       (electrical, record)
+     - +0.129 (sign-off)
+     - 0
+     - +0.030 fast (sign-off)
+     - 0
+     - 0 (router), 0 antenna nets, deck clean
+     - 1.0032e+06 (sign-off figure)
+   * - 019 mend trial
+     - mend rounds with the electrical bar (84ac716) on run 019's main ECO
+       result, its own build
+     - mend, GDS, sign-off without drc and lvs (27 passed, record written)
+     - +0.129 (sign-off)
+     - 0
+     - +0.031 fast (sign-off)
+     - 0
+     - 0 (router), 0 antenna nets, DRC not run
+     - 1.0033e+06 (sign-off figure)

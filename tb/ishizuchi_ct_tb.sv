@@ -1367,6 +1367,30 @@ module ishizuchi_ct_tb;
       check_label(first,     32'd0,          8'h00);
       check_label(first + 1, 32'h0123_4560, 8'h00);
       check_label(first + 2, 32'h0123_4570, 8'h00);
+
+      // First channels committed into both sets before a core reset. The
+      // first frame after the reset meets an update in progress and keeps the
+      // reset first channels. The COMMIT after it loads the shadows, which
+      // hold the one channel written since the reset.
+      set_phase("core_reset_open_update_first_channels");
+      for (int g = 0; g < GROUPS; g++) begin
+        configure(8'(8'h20 + g), 32'(16'h5A00 + 16'(3 * g)));
+      end
+      configure(8'h02, 32'd24);
+      configure(8'h06, 32'd0);
+      send_frames(24, 2, 0);
+      drain(20000);
+
+      core_reset_while_idle();
+      first = model.frame_count;
+      configure(8'h2B, 32'h0000_0777);
+      send_frames(24, 1, 0);
+      configure(8'h06, 32'd0);
+      send_frames(24, 1, 0);
+      drain(20000);
+
+      check_first_channels(first,     -1);
+      check_first_channels(first + 1, 11);
     endtask
 
     // Core reset with the beamformer idle and the link drained
@@ -1391,6 +1415,22 @@ module ishizuchi_ct_tb;
         report_error($sformatf("bench model labels frame %0d with count %08h station %04h beam %02h",
                                frame, model.frame_label[frame].sample_count,
                                model.frame_label[frame].station, model.frame_label[frame].beam));
+      end
+    endfunction
+
+    // First channels after a core reset
+    function void check_first_channels(int frame, int written_group);
+      logic [15:0] wanted;
+      if (!model.frame_label.exists(frame)) begin
+        report_error($sformatf("frame %0d was never started", frame));
+        return;
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        wanted = (g == written_group) ? 16'h0777 : 16'(8 * g);
+        if (model.frame_label[frame].first_channel[g] !== wanted) begin
+          report_error($sformatf("bench model labels frame %0d group %0d with first channel %04h",
+                                 frame, g, model.frame_label[frame].first_channel[g]));
+        end
       end
     endfunction
 
