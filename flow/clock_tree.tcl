@@ -107,13 +107,13 @@ proc clock_tree::side_of { load } {
 # and at least one a side, so that no group's buffer sits over a RAM with
 # wires round its end to the far side. Each side is then split by halving
 # along the longer side of its box each time.
-proc clock_tree::split_loads { loads groups } {
+proc clock_tree::split_loads { loads groups capacity } {
   variable part_sides
   if { $groups <= 1 } {
     return [list $loads]
   }
   if { !$part_sides } {
-    return [split_geometric $loads $groups]
+    return [split_geometric $loads $groups $capacity]
   }
   set sides [dict create]
   foreach load $loads {
@@ -134,13 +134,13 @@ proc clock_tree::split_loads { loads groups } {
         set side_groups [expr { round($left_groups * double($count) / $left_loads) }]
         set side_groups [expr { max(1, min($side_groups, $left_groups - $others)) }]
       }
-      set result [concat $result [split_geometric $side_loads $side_groups]]
+      set result [concat $result [split_geometric $side_loads $side_groups $capacity]]
       incr left_groups -$side_groups
       incr left_loads  -$count
     }
     return $result
   }
-  return [split_geometric $loads $groups]
+  return [split_geometric $loads $groups $capacity]
 }
 
 # Leaves parted by side of a wall: each side gets the leaves its loads need,
@@ -153,7 +153,7 @@ proc clock_tree::split_leaves { loads leaves } {
     dict lappend sides [side_of $load] $load
   }
   if { [dict size $sides] < 2 } {
-    return [split_geometric $loads $leaves]
+    return [split_geometric $loads $leaves $max_fanout]
   }
   set needed 0
   foreach key [dict keys $sides] {
@@ -162,7 +162,7 @@ proc clock_tree::split_leaves { loads leaves } {
     incr needed [dict get $side_leaves $key]
   }
   if { $needed > $max_fanout } {
-    return [split_geometric $loads $leaves]
+    return [split_geometric $loads $leaves $max_fanout]
   }
   if { $needed < $leaves } {
     set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 \
@@ -173,12 +173,17 @@ proc clock_tree::split_leaves { loads leaves } {
   incr parted_leaves
   set result {}
   foreach key [lsort -integer [dict keys $sides]] {
-    set result [concat $result [split_geometric [dict get $sides $key] [dict get $side_leaves $key]]]
+    set result [concat $result [split_geometric [dict get $sides $key] [dict get $side_leaves $key] $max_fanout]]
   }
   return $result
 }
 
-proc clock_tree::split_geometric { loads groups } {
+# The cut falls in the widest gap between neighbouring loads within half a
+# group of the even cut, as far as each part's groups can hold its loads
+# (capacity per group). An even cut alone hung a few registers of one
+# cluster on a branch of another: in run 019 a lane 1 leaf drove six
+# registers and a seventh 360 um away, the core tree's latest sink.
+proc clock_tree::split_geometric { loads groups capacity } {
   if { $groups <= 1 } {
     return [list $loads]
   }
@@ -189,11 +194,27 @@ proc clock_tree::split_geometric { loads groups } {
   set axis   [expr { $width >= $height ? 1 : 2 }]
   set sorted [lsort -integer -index $axis $loads]
 
+  set count        [llength $loads]
   set first_groups [expr { $groups / 2 }]
-  set cut          [expr { round([llength $loads] * double($first_groups) / $groups) }]
+  set even         [expr { round($count * double($first_groups) / $groups) }]
+  set window       [expr { $count / $groups / 2 }]
+  set low  [expr { max(1, $even - $window, $count - ($groups - $first_groups) * $capacity) }]
+  set high [expr { min($count - 1, $even + $window, $first_groups * $capacity) }]
+  set cut  $even
+  if { $low <= $high } {
+    set cut  [expr { max($low, min($high, $even)) }]
+    set wide -1
+    for { set index $low } { $index <= $high } { incr index } {
+      set gap [expr { [lindex $sorted $index $axis] - [lindex $sorted [expr { $index - 1 }] $axis] }]
+      if { $gap > $wide || ($gap == $wide && abs($index - $even) < abs($cut - $even)) } {
+        set wide $gap
+        set cut  $index
+      }
+    }
+  }
   return [concat \
-    [split_geometric [lrange $sorted 0 [expr { $cut - 1 }]] $first_groups] \
-    [split_geometric [lrange $sorted $cut end] [expr { $groups - $first_groups }]]]
+    [split_geometric [lrange $sorted 0 [expr { $cut - 1 }]] $first_groups $capacity] \
+    [split_geometric [lrange $sorted $cut end] [expr { $groups - $first_groups }] $capacity]]
 }
 
 # ------------------------------------------------------------------------------
@@ -269,7 +290,8 @@ proc clock_tree::build_levels { net loads levels prefix } {
     utl::error FLW 912 "[$net getName]: $count loads do not fit under $levels levels"
   }
 
-  foreach group [split_loads $loads $groups] {
+  set capacity [expr { int(pow($max_fanout, $levels)) }]
+  foreach group [split_loads $loads $groups $capacity] {
     lassign [mean_place $group] x y
     set group_net [add_buffer $net $x $y $prefix $master]
     build_levels $group_net $group [expr { $levels - 1 }] $prefix
@@ -361,7 +383,7 @@ proc clock_tree::build_core { mux_name } {
   }
 
   # Free registers: five levels under the tree net, in four groups
-  foreach group [split_loads $free_loads 4] {
+  foreach group [split_loads $free_loads 4 [expr { int(pow(8, $tree_levels)) }]] {
     lassign [mean_place $group] x y
     set group_net [add_buffer $tree_net $x $y clock_tree]
     build_levels $group_net $group [expr { $tree_levels - 1 }] clock_tree
@@ -374,7 +396,7 @@ proc clock_tree::build_core { mux_name } {
   }
 
   # East gates one buffer down: buffer, gate, gate buffer, two levels
-  foreach group [split_loads $east_gates [expr { int(ceil([llength $east_gates] / 8.0)) }]] {
+  foreach group [split_loads $east_gates [expr { int(ceil([llength $east_gates] / 8.0)) }] 8] {
     lassign [mean_place $group] x y
     set group_net [add_buffer $tree_net $x $y clock_tree_east]
     foreach gate_load $group {
@@ -392,7 +414,7 @@ proc clock_tree::build_core { mux_name } {
     foreach load $top_loads {
       [lindex $load 0] disconnect
     }
-    foreach group [split_loads $top_loads $clock_tree::top_split] {
+    foreach group [split_loads $top_loads $clock_tree::top_split 8] {
       lassign [mean_place $group] x y
       set group_net [add_buffer $tree_net $x $y clock_tree_top]
       foreach load $group {
