@@ -344,9 +344,12 @@ gate, gate buffer and three levels to each lane's registers, and one buffer,
 gate, gate buffer and two levels to the registers behind every other gate.
 A lane gate can therefore drive up to 4,096 registers and any other gate up
 to 512. Every net has
-at most eight loads, and each net's loads are split into groups of near
-equal size by halving along the longer side of their box, with the next
-buffer at the group's mean place. Below each lane gate, loads that lie both
+at most eight loads, and each net's loads are split into groups by halving
+along the longer side of their box, with the next buffer at the group's
+mean place. Each cut falls in the widest gap between neighbouring loads
+within half a group of the even cut, as far as the groups on each side can
+hold their loads, so that a few loads of one cluster do not hang on the
+branch of another. Below each lane gate, loads that lie both
 inside the lane gap and beyond it are first parted by side, so that no group
 buffer sits over a state RAM with wires round its end to the far side. Each clock gate moves
 to the mean place of its registers, and a lane gate with registers on both
