@@ -154,7 +154,7 @@ counts as signed off.
 | `make switch-sim`, `make fourstate-sim` | the rate-switch and four-state simulations |
 | `make switch-sim-netlist` | the rate-switch simulation on the final netlist, with the delays of the routed layout at the slow and the fast corner (sign-off's SPEFs) |
 | `make check-clock-tree`, `make check-tm2` | own checks of insertion, skew and the worst slew of each clock tree per mode and corner (with sign-off's extraction), and of TopMetal2 spacing |
-| `make eco` | one ECO round on the routed database (flow/eco.tcl), as the variant eco, then up to three mend rounds (flow/eco_mend.tcl), each timed on an extraction of the routing before it: delay cells on hold endpoints under 0.03 ns, buffers on SRAM nets over the macro bars and resized cells on setup paths under 0.02 ns; it runs again only when its inputs change |
+| `make eco` | one ECO round on the routed database (flow/eco.tcl), as the variant eco, then up to three mend rounds (flow/eco_mend.tcl), each timed on an extraction of the routing before it: delay cells on hold endpoints under 0.03 ns, buffers on SRAM nets over the macro bars and on nets over their Liberty capacitance or slew limit, and resized cells on setup paths under 0.02 ns; it runs again only when its inputs change |
 | `make power POWER_MODE=mode_b` | power of the signed-off layout on the bench's workload in one rate mode (mode_a or mode_b): the final netlist simulated in Verilator, its activity, and OpenSTA at the typical corner on sign-off's extraction |
 | `make views` | GDS, LEF, Liberty (each mode at slow, typical, fast), netlist, SPEF (each extraction corner) and SDC of the signed-off layout under build/views |
 | `make check-views` | the Liberty views in a top netlist against the flat layout, and the LEF's pin sides and keep-out |
