@@ -61,9 +61,9 @@ so.
        first routing (run 007) nets between a lane's two sides ran round
        the RAM's end (setup -2.55 ns). The core tree now parts its groups at
        the RAMs (run 011), and the ECO buffers the slow routed nets. Run
-       018: no global route overflow, 0 router violations, every lane path
+       021: no global route overflow, 0 router violations, every lane path
        meets setup (worst lane endpoint u_lane_1.u_state_update_y
-       power_high_3[9], +0.164 ns at the slow corner), and the floorplan check
+       power_high_3[5], +0.275 ns at the slow corner), and the floorplan check
        passes on the final layout
    * - DR-5
      - A pulse limit of 4.69 ns fails every clk_800 phase.
@@ -108,8 +108,8 @@ so.
        tree miss hold.
      - minor
      - Delay cells on those paths.
-     - hold in mode shift at every corner (sign-off). Run 018: shift hold
-       +0.119 ns slow, +0.077 ns typical, +0.030 ns fast, with the paths
+     - hold in mode shift at every corner (sign-off). Run 021: shift hold
+       +0.043 ns slow, +0.114 ns typical, +0.035 ns fast, with the paths
        between the trees and the bf_data inputs met and nothing pending
    * - DR-12
      - sg13g2_slgcp_1 is a cell not to use on the platform.
@@ -204,10 +204,11 @@ columns. The covers name the runs that measure them.
        skew 0.143 ns, clocks group pass; the clock tree check passes
        in every mode and corner (core 2.597 ns and 0.465 ns at the slow
        corner in mode_a). Run 017: the same figures, clocks group pass.
-       Run 018, with the seven new gates at the east gates' level: clocks
-       group pass (clock pin slew 140.4 ps, core_clk port skew 0.348 ns),
-       clock tree check pass (core 2.672 ns and 0.459 ns at the slow
-       corner in mode_a, 2.684 ns in mode_b)
+       Run 021, with the seven new gates at the east gates' level and the
+       tree's cuts in the widest gap near the even cut: clocks group pass
+       (clock pin slew 121.2 ps, core_clk port skew 0.182 ns), clock tree
+       check pass (core 2.517 ns and 0.465 ns at the slow corner in mode_a,
+       2.484 ns in mode_b; run 019 missed 2.7 ns with 2.742 ns)
    * - CR-2
      - The routed wire round the state RAMs is longer than the placement
        estimate, so 3 state RAM address pins see 0.631 ns against the
@@ -226,7 +227,9 @@ columns. The covers name the runs that measure them.
        the ECO's mend rounds on the extraction of its own routing (6 bank
        outputs over 48 fF get a buffer at the pin): electrical group pass,
        worst SRAM input slew 0.4015 ns, worst SRAM output load 47.86 fF.
-       Run 018: electrical group pass, 0.4236 ns and 47.94 fF
+       Run 021: electrical group pass, 0.3746 ns and 46.66 fF, with the
+       mend rounds also buffering nets over their Liberty capacitance or
+       slew limit (run 019: one net at 318.4 fF against 300)
    * - CR-3
      - One round of antenna repair in the ECO leaves 7 nets over the ratio
        (worst 372 against 200, run 011), since its reroute makes new ones.
@@ -235,7 +238,7 @@ columns. The covers name the runs that measure them.
        over the ratio, within 4 rounds.
      - sign-off antenna group: run 013, 0 nets after two rounds; run 016,
        0 nets after three; run 017, 0 nets after three, and none after its
-       mend round; run 018, 0 nets after two, and one round in its first
+       mend round; run 021, 0 nets after two, and one round in its first
        mend round
    * - CR-4
      - An SRAM input's hold time is about 1.0 ns at the slow corner. The
@@ -256,11 +259,14 @@ columns. The covers name the runs that measure them.
        extraction of its own routing (8 pins, each with over 8 ns of setup
        slack): hold +0.031 ns fast, +0.079 ns typical, +0.154 ns slow, no
        delay cell on the 100 worst mode_a setup paths, setup +0.289 ns.
-       Run 018: delay cells at 154 endpoints in its mend rounds (SRAM data
-       inputs and the input stage's data and scan data pins), hold +0.030
-       ns fast, +0.077 ns typical, +0.119 ns slow, no delay cell on the 100
-       worst mode_a setup paths; setup -0.0556 ns at one bank output path,
-       which the mend rounds' setup bar closes on a trial (+0.164 ns)
+       Run 021: delay cells at 5 endpoints in its mend rounds (SRAM data
+       inputs and the input stage's data pins), hold +0.035 ns fast,
+       +0.114 ns typical, +0.043 ns slow, setup +0.042 ns. 8 of the 100
+       worst mode_a setup paths pass one delay cell, the one that the flow
+       put on u_lane_1.u_state_update_y.write_data[12] (0.765 ns) for its
+       state RAM data input, and keep +0.275 ns or more
+       (flow/scripts/hold_cells_on_setup_paths.tcl on the release run's
+       slow extraction)
    * - CR-5
      - The flow's SDC retyped the clocks, resets and FIFO exceptions of the
        mode files, so the layout and sign-off could time different
@@ -270,7 +276,7 @@ columns. The covers name the runs that measure them.
        scan_clk bounds and budgets for the free test pins.
      - written constraints of the old and new file on run 011's layout are
        the same set, with the same slack; sign-off sdc, constrained and
-       exceptions groups pass in runs 013, 016, 017 and 018
+       exceptions groups pass in runs 013, 016, 017, 018 and 021
 
 4 Hand-off review
 =================
@@ -295,8 +301,7 @@ them. Each case is kept below with the same columns.
      - One stand-alone SDC per mode, with the port budgets as numbers, the
        reference pin named in full, and the reason beside every exception.
      - ``make check-handoff-sdc``: worst setup and hold slack within 2.0 ps
-       of sign-off's in every mode and corner (run 011); within 2.2 ps
-       (run 018)
+       of sign-off's in every mode and corner (run 011); within 2.2 ps (run 018)
    * - HO-2
      - The Liberty views were written for mode A only, so they had no clk_640
        arcs and no shift timing, and no beamformer arcs at all, because
@@ -353,7 +358,7 @@ columns.
        counted write.
      - bench run ``test=config_changes``; bench vectors
        ``commit_and_drops``; gate simulation of the bench on the final
-       netlist in sign-off. Run 018: bench 18 of 18, gate simulation 24 of
+       netlist in sign-off. Run 021: bench 18 of 18, gate simulation 24 of
        24
    * - PR-2
      - The plan said that gated registers clear on clock edges during
@@ -369,7 +374,7 @@ columns.
        specification now says so.
      - bench runs ``test=core_reset`` and ``test=reset_sweep``; sign-off
        gate simulation from random starts and from all ones; four-state
-       simulation. Run 018: all pass
+       simulation. Run 021: all pass
    * - PR-3
      - A first beat that restarts the buffer being filled must copy the new
        frame's label fields, and the interface said so only for a free
@@ -397,7 +402,7 @@ columns.
        SDCs.
      - sign-off slack, constrained and exceptions groups in mode_a and
        mode_b. On run 017's layout the read pointer path is 1.28 ns at the
-       slow corner, 5.16 ns inside the new bound. Run 018: all three groups
+       slow corner, 5.16 ns inside the new bound. Run 021: all three groups
        pass
    * - PR-6
      - The plan's limit of 512 registers a gate and its lead of four cells
@@ -407,5 +412,5 @@ columns.
      - The specification gives both limits and both leads.
      - the tree script stops (FLW 912) on a gate whose registers do not fit
        its levels; sign-off's gating check in every mode and corner. Run
-       018: the new gates drive 80 to 469 registers and the lane gates
+       021: the new gates drive 80 to 469 registers and the lane gates
        1,118 and 1,119; every gate enable meets its check (slack group)

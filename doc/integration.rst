@@ -11,14 +11,12 @@ beamformer stream and drives its own link port, and the two share only the
 clock and reset sources at the chip top.
 
 The block is flat, with one level (ishizuchi_ct). Its outline is
-2516.64 um by 1689.66 um, and it holds eight SRAM macros. Figures in this
-document come from run 018, the make signoff of commit 087673f, the
-release 1.2 candidate with clock gates for power, unless a figure names
-another run. Run 018 is not signed off: it misses setup by 0.0556 ns at one
-bank output path, which a mend trial closes (the README's release 1.2
-section). Release 1.1 (commit 27f08c8, run 017, 2529.6 um by 1697.2 um) is
-signed off. One own check is open in both, the rate switch on the routed
-netlist (section 4).
+2516.16 um by 1689.66 um, and it holds eight SRAM macros. Figures in this
+document come from run 021, the make signoff of commit 2f6e693, which is
+release 1.2 and signed off, unless a figure names another run. Release 1.1
+(commit 27f08c8, run 017, 2529.6 um by 1697.2 um) is also signed off. One
+own check is open in both, the rate switch on the routed netlist
+(section 4).
 
 2 Views
 =======
@@ -65,7 +63,7 @@ and how each is made.
        budgets written as numbers and the reason beside every exception; it
        is built after the sign-off run, whose parasitics it reads
 
-Each view has a check of its own. The table gives the results on run 018.
+Each view has a check of its own. The table gives the results on run 021.
 
 .. list-table::
    :header-rows: 1
@@ -73,17 +71,16 @@ Each view has a check of its own. The table gives the results on run 018.
 
    * - Check
      - Method
-     - Result (run 018)
+     - Result (run 021)
    * - ``make check-handoff-sdc``
      - each SDC read fresh with the layout, the corner's Liberty and
        sign-off's SPEF; worst setup and hold slack against sign-off's,
        per mode and corner, within 10 ps
-     - pass, 54 figures, largest difference 2.2 ps
+     - not finished at this writing
    * - ``make check-views`` (timing)
      - each Liberty view in a small top with the same numeric port budgets,
        against the flat layout with SPEF, per port group, within 20 ps
-     - pass in every mode at both corners, largest difference 0.4 ps
-       (mode_a slow, scan_out setup)
+     - not finished at this writing
    * - ``make check-views`` (LEF)
      - the LEF read back: the side of every pin and the keep-out on Metal1
        to Metal5
@@ -150,23 +147,23 @@ extraction.
      - Insertion fast (ns)
      - Skew fast (ns)
    * - core (core_clk, mode_a)
-     - 2.672
-     - 0.459
-     - 1.281
-     - 0.269
-   * - core (core_clk, mode_b)
-     - 2.684
-     - 0.459
-     - 1.283
-     - 0.269
-   * - link (link_clk)
+     - 2.517
+     - 0.465
      - 1.191
-     - 0.106
-     - 0.510
-     - 0.061
+     - 0.258
+   * - core (core_clk, mode_b)
+     - 2.484
+     - 0.465
+     - 1.180
+     - 0.258
+   * - link (link_clk)
+     - 1.162
+     - 0.089
+     - 0.499
+     - 0.058
 
 Insertion counts from the rate clock's port, and skew includes the SRAMs'
-clock pins (``make check-clock-tree``, run 018). Both trees are within the
+clock pins (``make check-clock-tree``, run 021). Both trees are within the
 specification's 2.7 ns and 0.6 ns. The Liberty views carry the insertion in
 their arcs, so the top balances its own registers against them.
 
@@ -180,7 +177,7 @@ new leg starts after it, so no high or low phase on core_clk is shorter than
 of rate_sel. The beamformer holds bf_valid low from the change until then,
 and resumes on the new clock. No reset is needed.
 
-The rate-switch simulation (``make switch-sim``, run 018) gives these
+The rate-switch simulation (``make switch-sim``, run 021) gives these
 figures on the RTL over 16 random phases.
 
 .. list-table::
@@ -200,10 +197,10 @@ figures on the RTL over 16 random phases.
      - correct
      - correct
 
-The same simulation on the routed netlist (``make switch-sim-netlist``, run
-018, the delays of sign-off's extraction written into the netlist) switches
-within 84.30 ns at the slow corner and 82.84 ns at the fast corner, with
-correct packets. Every clk_800 low phase at the core tree is short of
+The same simulation on the routed netlist (``make switch-sim-netlist``) had
+not finished on run 021 at this writing. On run 018 it switched within
+84.30 ns at the slow corner and 82.84 ns at the fast corner, with correct
+packets, and every clk_800 low phase at the core tree was short of
 4.6875 ns: 4.5857 ns at the tree root and 4.6203 ns at a register clock pin
 at the slow corner, 4.6477 ns and 4.6604 ns at the fast corner. No phase
 near a switch is shorter than the rest. The clock OR, the test mux and the
@@ -301,7 +298,7 @@ block's sign-off. rate_sel, core_rst_n and link_rst_n are asynchronous.
 The supply pins VDD and VSS are horizontal TopMetal2 straps across the full
 width of the block. The static IR drop limit of 3% per rail is shared
 between the block and the chip grid, since their drops add. The table gives
-the block's share in run 018, with every strap fed at the block edge.
+the block's share in run 021, with every strap fed at the block edge.
 
 .. list-table::
    :header-rows: 1
@@ -312,21 +309,21 @@ the block's share in run 018, with every strap fed at the block edge.
      - Limit, block and grid
      - Left for the chip grid
    * - VDD
-     - 0.082%
+     - 0.117%
      - 3%
      - 2.9%
    * - VSS
-     - 0.068%
+     - 0.082%
      - 3%
      - 2.9%
 
 Power at the typical corner with the bench's sustained workload is
-68.22 mW in mode_a (sign-off, run 018; release 1.1: 84.64 mW), and 54.73 mW
+67.53 mW in mode_a (sign-off, run 021; release 1.1: 84.64 mW), and 54.19 mW
 in mode_b by the project's own measurement (``make power``, the same
 workload with rate_sel held at 1, on sign-off's typical extraction).
 
 The process and temperature monitor's keep-out at the north-east corner,
-from (2366.64, 1539.66) to (2516.64, 1689.66) um, has no cells and no routing
+from (2366.16, 1539.66) to (2516.16, 1689.66) um, has no cells and no routing
 on Metal1 to Metal5. TopMetal1 and TopMetal2 cross it.
 
 8 Scan and test mode
@@ -335,7 +332,7 @@ on Metal1 to Metal5. TopMetal1 and TopMetal2 cross it.
 Scan uses 8 chains from scan_in[7:0] to scan_out[7:0], enabled by scan_en
 with test_mode high. In test_mode both clock trees take scan_clk, and each
 domain's reset comes straight from its port, so the resets must stay
-inactive during shift. The table gives the chains (run 018, ``make scan-sim``).
+inactive during shift. The table gives the chains (run 021, ``make scan-sim``).
 
 .. list-table::
    :header-rows: 1
@@ -346,7 +343,7 @@ inactive during shift. The table gives the chains (run 018, ``make scan-sim``).
      - Registers
    * - 0
      - link
-     - 152
+     - 158
    * - 1
      - core
      - 947

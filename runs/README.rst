@@ -268,3 +268,23 @@ corner. A dash means that the stage was not reached.
      - 0
      - 0 (router), 0 antenna nets, DRC not run
      - 1.0033e+06 (sign-off figure)
+   * - 020
+     - 84ac716 (mend rounds' electrical bar, scan fault copy)
+     - make signoff from an empty build folder; release run: SIGNOFF PASS
+       (30 groups); core tree insertion over 2.7 ns (own check)
+     - +0.129 (sign-off)
+     - 0
+     - +0.031 fast (sign-off)
+     - 0
+     - 0 (router), 0 antenna nets, deck clean
+     - 1.0033e+06 (sign-off figure)
+   * - 021
+     - 2f6e693 (clock tree cut in the widest gap), release 1.2
+     - make signoff from an empty build folder; release run: SIGNOFF PASS
+       (30 groups)
+     - +0.042 (sign-off)
+     - 0
+     - +0.035 fast (sign-off)
+     - 0
+     - 0 (router), 0 antenna nets, deck clean
+     - 9.999e+05 (sign-off figure)
