@@ -84,8 +84,10 @@ The release run (``signoff run signoff/ishizuchi_ct.toml -D variant=eco
             max_delays_ns=75.894
    SIGNOFF PASS ishizuchi_ct: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-make signoff's own sign-off run (``--record``, with the 862-rule DRC deck)
-had not finished at this writing.
+make signoff's own sign-off run (``--record``, whose record group writes
+runs/signoff.csv and compares nothing) ends with ``SIGNOFF PASS
+ishizuchi_ct: 29 passed; not applicable: frozen, rebuilt, levels, faults,
+record``, with 862 KLayout rules clean.
 
 Setup is +0.042 ns in mode_a at the slow corner (u_corner_turn.u_bank_1
 A_DOUT[21] to read_register[85]), +0.773 ns in mode_b and +8.204 ns in

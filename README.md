@@ -98,9 +98,10 @@ root path's rise and fall delays are equal, and its clock OR and test mux
 lengthen the high phase by 0.077 ns and 0.053 ns at the slow corner
 (measured on run 013's layout, whose root path is the same). The table gives
 each target against the measured result and the run that gave it.
-runs/signoff.csv holds the figures that `signoff run --record` wrote on the
-run 019 mend trial's layout, which run 020 reproduced; the release run of
-run 021 compared its figures with them and passed its record group.
+runs/signoff.csv holds the figures that make signoff's own sign-off run of
+run 021 wrote with `--record` (`SIGNOFF PASS ishizuchi_ct: 29 passed`, the
+862-rule DRC deck clean). Its release run had compared its figures with
+those of the run 019 mend trial and passed its record group.
 
 **RTL freeze** is declared at commit 1b88eec, and the outline is frozen with
 it. Later RTL changes need a reason from a report, a review finding or a
@@ -129,7 +130,7 @@ failing test.
 | Static IR drop | at most 3% per rail | 0.117% VDD, 0.082% VSS | run 021 (2f6e693), sign-off |
 | Router violations, LVS | none | 0, clean | run 021 (2f6e693), sign-off |
 | Antenna | none | 0 nets | run 021 (2f6e693), sign-off |
-| DRC (kit deck, no waiver) | clean | clean, 590 rules in the release run; make signoff's run of 862 rules not finished at this writing (density not checked) | run 021 (2f6e693), sign-off |
+| DRC (kit deck, no waiver) | clean | clean, 862 rules in make signoff's run, 590 in the release run (density not checked by either) | run 021 (2f6e693), sign-off |
 | Hand-off SDC against sign-off | within 10 ps | not finished at this writing (run 020: 0 of 9 runs failed) | run 021 (2f6e693), `make check-handoff-sdc` |
 | Liberty views against the flat layout | within 20 ps | not finished at this writing (run 020: 0 of 6 runs failed, LEF pass) | run 021 (2f6e693), `make check-views` |
 
