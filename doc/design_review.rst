@@ -301,7 +301,7 @@ them. Each case is kept below with the same columns.
      - One stand-alone SDC per mode, with the port budgets as numbers, the
        reference pin named in full, and the reason beside every exception.
      - ``make check-handoff-sdc``: worst setup and hold slack within 2.0 ps
-       of sign-off's in every mode and corner (run 011); within 2.2 ps (run 018)
+       of sign-off's in every mode and corner (run 011); within 3.3 ps (run 021)
    * - HO-2
      - The Liberty views were written for mode A only, so they had no clk_640
        arcs and no shift timing, and no beamformer arcs at all, because
@@ -313,7 +313,7 @@ them. Each case is kept below with the same columns.
        driver delay is taken off in a second session.
      - ``make check-views``: every port group within 2.2 ps of the flat
        layout in every mode at the slow and fast corners (run 011); within
-       0.4 ps (run 018)
+       3.5 ps (run 021)
    * - HO-3
      - The rate switch was simulated on the RTL only, so a glitch that the
        clock path's cells make could not show.

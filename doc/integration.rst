@@ -76,11 +76,12 @@ Each view has a check of its own. The table gives the results on run 021.
      - each SDC read fresh with the layout, the corner's Liberty and
        sign-off's SPEF; worst setup and hold slack against sign-off's,
        per mode and corner, within 10 ps
-     - not finished at this writing
+     - pass, 54 figures, largest difference 3.3 ps
    * - ``make check-views`` (timing)
      - each Liberty view in a small top with the same numeric port budgets,
        against the flat layout with SPEF, per port group, within 20 ps
-     - not finished at this writing
+     - pass in every mode at both corners, largest difference 3.5 ps
+       (shift slow, scan_out setup)
    * - ``make check-views`` (LEF)
      - the LEF read back: the side of every pin and the keep-out on Metal1
        to Metal5

@@ -110,7 +110,7 @@ failing test.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Power (workload, typical corner, mode_a) | at most 72.0 mW | 67.53 mW (release 1.1: 84.64 mW, -20.2%) | run 021 (2f6e693), sign-off |
-| Power in mode_b (own measurement, the same workload with rate_sel held at 1) | none | 54.19 mW (release 1.1: 67.89 mW); the method read 67.92 mW in mode_a against sign-off's 68.22 mW on run 018 | run 021 (2f6e693), `make power` |
+| Power in mode_b (own measurement, the same workload with rate_sel held at 1) | none | 54.19 mW (release 1.1: 67.89 mW); the method reads 67.24 mW in mode_a against sign-off's 67.53 mW; it leaves out glitches (no cell delays in the simulation) and the rate switch | run 021 (2f6e693), `make power` |
 | Sustained input rate (`sustained_beats_per_kcycle`) | at least 833 | 833.3 | run 021 (2f6e693), sign-off bench, run test=workload |
 | Bench, coverage, mutants | 12 runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass; lines 100%, branches 99.4%; mutants 28 of 30 and 19 of 20 | run 021 (2f6e693), sign-off; doc/verification.rst |
 | Rate switch on the RTL: shortest core_clk phase | at least 4.6875 ns | 4.6875 ns (19 passed, 0 failed) | run 021 (2f6e693), `make switch-sim`, 16 seeds |
@@ -131,8 +131,8 @@ failing test.
 | Router violations, LVS | none | 0, clean | run 021 (2f6e693), sign-off |
 | Antenna | none | 0 nets | run 021 (2f6e693), sign-off |
 | DRC (kit deck, no waiver) | clean | clean, 862 rules in make signoff's run, 590 in the release run (density not checked by either) | run 021 (2f6e693), sign-off |
-| Hand-off SDC against sign-off | within 10 ps | not finished at this writing (run 020: 0 of 9 runs failed) | run 021 (2f6e693), `make check-handoff-sdc` |
-| Liberty views against the flat layout | within 20 ps | not finished at this writing (run 020: 0 of 6 runs failed, LEF pass) | run 021 (2f6e693), `make check-views` |
+| Hand-off SDC against sign-off | within 10 ps | within 3.3 ps, every mode and corner (54 figures) | run 021 (2f6e693), `make check-handoff-sdc` |
+| Liberty views against the flat layout | within 20 ps | within 3.5 ps, every mode, slow and fast; LEF pin sides and keep-out pass | run 021 (2f6e693), `make check-views` |
 
 The block is flat, so there is no hierarchy to time flat.
 
