@@ -325,8 +325,8 @@ them. Each case is kept below with the same columns.
        (slow) against 4.6875 ns, a miss listed in signoff/pending. Run 016: the
        same, 4.5861 ns at the tree root and 4.6207 ns at a register clock
        pin at the slow corner, switches within 84.06 ns, packets correct.
-       Run 017: the same, 4.6208 ns at the register clock pin. Run 018:
-       4.5857 ns and 4.6203 ns, switches within 84.30 ns, packets correct
+       Run 017: the same, 4.6208 ns at the register clock pin. Run 021:
+       4.5896 ns and 4.5752 ns, switches within 83.85 ns, packets correct
 
 5 Clock gating review
 =====================

@@ -198,12 +198,12 @@ figures on the RTL over 16 random phases.
      - correct
      - correct
 
-The same simulation on the routed netlist (``make switch-sim-netlist``) had
-not finished on run 021 at this writing. On run 018 it switched within
-84.30 ns at the slow corner and 82.84 ns at the fast corner, with correct
-packets, and every clk_800 low phase at the core tree was short of
-4.6875 ns: 4.5857 ns at the tree root and 4.6203 ns at a register clock pin
-at the slow corner, 4.6477 ns and 4.6604 ns at the fast corner. No phase
+The same simulation on the routed netlist (``make switch-sim-netlist``, run
+021, the delays of sign-off's extraction written into the netlist) switches
+within 83.85 ns at the slow corner and 82.61 ns at the fast corner, with
+correct packets. Every clk_800 low phase at the core tree is short of
+4.6875 ns: 4.5896 ns at the tree root and 4.5752 ns at a register clock pin
+at the slow corner, 4.6476 ns and 4.6353 ns at the fast corner. No phase
 near a switch is shorter than the rest. The clock OR, the test mux and the
 clock gate at the tree root rise and fall with different delays, so a board
 clock at exactly 50% duty reaches the registers with a high phase 0.13 ns

@@ -4,7 +4,7 @@ Run 021: make signoff of 2f6e693, release 1.2
 
 ``make signoff NUM_CORES=8`` of commit 2f6e693 in a clean clone beside the
 lock, with an empty build folder and nothing changed in the clone while it
-ran (from 15:26; its own checks were still running at this writing). ``signoff run --release`` ran on the same build
+ran (15:26 to 18:06). ``signoff run --release`` ran on the same build
 from a second clone of 2f6e693 with its own --out (16:53 to 17:10), as soon
 as make signoff had written the views.
 
@@ -244,14 +244,14 @@ SAIF turned into pin activity, OpenSTA at the typical corner on the
 release run's typical extraction), reads 54.19 mW (release 1.1's layout:
 67.89 mW; run 018: 54.73 mW). The method leaves out glitches, as the
 simulation has no cell delays but 0.1 ns on each flop output, and it does
-not run the rate switch. On run 018 it read 67.92 mW in mode_a against
-sign-off's 68.22 mW.
+not run the rate switch. The same method reads 67.24 mW in mode_a against
+sign-off's 67.53 mW.
 
 5 Clock trees
 =============
 
-signoff/scripts/check_clock_tree.tcl with the release run's extraction
-per corner gives the insertion from the clock port and the skew over every
+``make check-clock-tree`` (signoff/scripts/check_clock_tree.tcl with
+sign-off's extraction per corner, in make signoff) gives the insertion from the clock port and the skew over every
 sink, macro clock pins included, below. The worst slew is that at any pin
 of the tree. The SDC sets no clock-path slew limit, and sign-off's clock
 pin slew at the typical corner is 121.2 ps (limit 150).
@@ -288,8 +288,31 @@ make signoff ran the layout's own checks beside its sign-off run:
    check_floorplan (final): utilization start 52.9% (target 53% +/- 1), placed 58.6%,
                             8 of 8 chains, 6793 scan registers  PASS
 
-The hand-off SDC, view, netlist rate-switch and clock tree checks follow
-its sign-off run and had not finished at this writing.
+The hand-off SDC and view checks followed its sign-off run:
+
+.. code-block:: text
+
+   check_handoff_sdc: 54 figures PASS, largest difference 3.3 ps
+   check_timing_view: every mode at slow and fast passed, largest difference 3.5 ps
+                      (shift slow, scan_out setup)
+   LEF CHECK PASSED   (2516.16 x 1689.66 um; west 142, east 131, south 25; keep-out
+                       (2366.16 1539.66 2516.16 1689.66) on Metal1 to Metal5)
+
+The clock tree check (section 5) passed 6 of 6 runs. The rate switch on
+the netlist with the routed delays fails only on the pending phase, as in
+releases 1.0 and 1.1:
+
+.. code-block:: text
+
+   switch-netlist slow: 4 passed, 16 failed   (every seed: core_clk low phase 4.5896 ns at the
+                                              tree root, 4.5752 ns at a register clock pin;
+                                              longest switch 83.85 ns; packets 7 of 7)
+   switch-netlist fast: 4 passed, 16 failed   (4.6476 ns and 4.6353 ns; longest 82.61 ns)
+
+make signoff therefore ends with an error from own-checks-parasitics, on
+switch-sim-netlist alone. The phase at the register clock pin is 0.045 ns
+shorter than run 018's (4.6203 ns), as the new tree puts different cells
+between the root and that pin.
 
 7 Verdict and what is open
 ==========================

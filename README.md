@@ -115,8 +115,8 @@ failing test.
 | Bench, coverage, mutants | 12 runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass; lines 100%, branches 99.4%; mutants 28 of 30 and 19 of 20 | run 021 (2f6e693), sign-off; doc/verification.rst |
 | Rate switch on the RTL: shortest core_clk phase | at least 4.6875 ns | 4.6875 ns (19 passed, 0 failed) | run 021 (2f6e693), `make switch-sim`, 16 seeds |
 | Rate switch on the RTL: switch time | at most 8 clk_640 cycles (93.75 ns) | 84.04 ns | run 021 (2f6e693), `make switch-sim`, 16 seeds |
-| Rate switch on the routed netlist: shortest core_clk phase | at least 4.6875 ns | run 021: not finished at this writing (runs 018 to 020: every clk_800 low phase short, 4.5857 ns slow at the tree root in run 018); miss, pending | run 021 (2f6e693), `make switch-sim-netlist` |
-| Rate switch on the routed netlist: switch time, packets | at most 93.75 ns; correct | run 021: not finished at this writing | run 021 (2f6e693), `make switch-sim-netlist` |
+| Rate switch on the routed netlist: shortest core_clk phase | at least 4.6875 ns | 4.5896 ns slow, 4.6476 ns fast at the tree root (4.5752 and 4.6353 ns at a register clock pin), every clk_800 low phase, from the clock path's unequal rise and fall delays; miss, pending | run 021 (2f6e693), `make switch-sim-netlist` |
+| Rate switch on the routed netlist: switch time, packets | at most 93.75 ns; correct | 83.85 ns slow, 82.61 ns fast; correct at both corners (7 of 7 packets in every seed) | run 021 (2f6e693), `make switch-sim-netlist` |
 | Cells at synthesis | plan corrected to about 54,000 | 49,990 logic cells (release 1.1: 54,012; the gated registers lost their load muxes) | run 021 (2f6e693), sign-off size |
 | Outline (die area) | at most 4,300,000 um2 | 4,251,455 um2, 2516.16 um by 1689.66 um (release 1.1: 4,293,288 um2); the core is sized from the synthesized area | run 021 (2f6e693), sign-off goals |
 | Starting utilization | 53% | 52.9% at the floorplan, 58.6% on the final layout | run 021 (2f6e693), `make ci-floorplan-final` in make signoff |
