@@ -8,7 +8,7 @@ PLACED_ODB     = $(RESULTS)/3_3_place_gp.odb
 
 .PHONY: ci ci-model ci-signoff ci-early ci-floorplan
 
-ci: ci-model ci-signoff ci-place ci-early ci-floorplan check-docs
+ci: ci-model ci-signoff ci-place ci-early ci-floorplan check-antenna-selftest check-docs
 
 # Reference model
 ci-model:

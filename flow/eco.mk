@@ -77,7 +77,7 @@ ECO_MEND_DONE = $(ECO_RESULTS)/eco_mend.txt
 
 eco: $(ECO_PREREQUISITE)
 	@mkdir -p $(ECO_RESULTS)
-	@inputs="$$(cat $(ECO_SOURCE)/6_final.odb flow/eco.tcl flow/eco_common.tcl flow/eco_mend.tcl flow/scripts/extract_corners.tcl flow/eco.mk | sha1sum | cut -c1-40) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_DRIVE_CELL) $(ECO_DRIVE_SLEW) $(ECO_MACRO_SLEW) $(ECO_MACRO_CAP) $(ECO_ANTENNA_ROUNDS) $(ECO_TREE_ROOT) $(ECO_TREE_CELL) $(ECO_TREE_TARGET) $(ECO_TREE_ROUNDS) $(ECO_MEND_ROUNDS) $(ECO_MEND_HOLD) $(ECO_MEND_SETUP)"; \
+	@inputs="$$(cat $(ECO_SOURCE)/6_final.odb flow/eco.tcl flow/eco_common.tcl flow/eco_mend.tcl flow/diodes.tcl flow/scripts/extract_corners.tcl flow/eco.mk | sha1sum | cut -c1-40) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_DRIVE_CELL) $(ECO_DRIVE_SLEW) $(ECO_MACRO_SLEW) $(ECO_MACRO_CAP) $(ECO_ANTENNA_ROUNDS) $(ECO_TREE_ROOT) $(ECO_TREE_CELL) $(ECO_TREE_TARGET) $(ECO_TREE_ROUNDS) $(ECO_MEND_ROUNDS) $(ECO_MEND_HOLD) $(ECO_MEND_SETUP)"; \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_STAMP) 2>/dev/null)" = "$$inputs" ]; then \
 	  echo "eco: $(ECO_RESULTS) is up to date with its inputs"; \
 	else \
@@ -118,7 +118,7 @@ ECO_MAIN_INPUTS = $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_DRIVE_CELL) $(ECO_D
 # the GDS then run as for the base.
 eco-round:
 	mkdir -p $(ECO_RESULTS)
-	@main="$$(cat $(ECO_SOURCE)/6_final.odb flow/eco.tcl flow/eco_common.tcl flow/scripts/extract_corners.tcl | sha1sum | cut -c1-40) $(ECO_MAIN_INPUTS)"; \
+	@main="$$(cat $(ECO_SOURCE)/6_final.odb flow/eco.tcl flow/eco_common.tcl flow/diodes.tcl flow/scripts/extract_corners.tcl | sha1sum | cut -c1-40) $(ECO_MAIN_INPUTS)"; \
 	if [ -f $(ECO_RESULTS)/6_eco_main.odb ] && [ "$$(cat $(ECO_MAIN_STAMP) 2>/dev/null)" = "$$main" ]; then \
 	  echo "eco-round: the main round's result is up to date with its inputs"; \
 	else \

@@ -183,7 +183,11 @@ report_worst_slack -min
 # Legalization, routing and antenna repair
 # ------------------------------------------------------------------------------
 
+# Antenna diodes for the SRAM pins that the repairs moved to new nets
+pin_diodes eco
+
 route_changes $cells_before $::env(RESULTS_DIR)/6_eco_routed.odb
+diode_report eco
 
 # ------------------------------------------------------------------------------
 # Results

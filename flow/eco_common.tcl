@@ -38,6 +38,9 @@ report_worst_slack -min
 # touched on any signal layer, and the latest core sink came 0.1 ns later.
 source $::env(FASTROUTE_TCL)
 
+# Antenna diodes at the SRAM inputs and at the gates they drive
+source $::env(FLOW_DIR)/diodes.tcl
+
 # ------------------------------------------------------------------------------
 # Steps
 # ------------------------------------------------------------------------------

@@ -12,7 +12,9 @@
 # bar: a delay cell on each hold endpoint under ECO_MEND_HOLD (ns), a
 # strong buffer at each SRAM net over ECO_MACRO_SLEW or ECO_MACRO_CAP and at
 # each net whose driver is over its Liberty capacitance or slew limit, and
-# resized cells on the setup paths under ECO_MEND_SETUP (ns). It then
+# resized cells on the setup paths under ECO_MEND_SETUP (ns), and an
+# antenna diode at each SRAM pin or SRAM-driven gate without one
+# (diodes.tcl). It then
 # legalizes, routes and repairs antennas as the ECO round does, and
 # writes the result in the ECO round's place. The extraction runs in a
 # session of its own: the router, run after an extraction in the same
@@ -74,9 +76,10 @@ dict for {name ends} [electrical_nets_over] {
 }
 set hold_left  [hold_endpoints $::env(ECO_MEND_HOLD)]
 set setup_left [setup_endpoints $::env(ECO_MEND_SETUP)]
-puts [format "mend check %d: %d SRAM and electrical nets over the bars, %d hold endpoints under %s ns, %d setup endpoints under %s ns" \
+set diodes_left [diode_report mend_check$round]
+puts [format "mend check %d: %d SRAM and electrical nets over the bars, %d hold endpoints under %s ns, %d setup endpoints under %s ns, %d pins without a diode" \
         $round [dict size $sram_over] [expr { [llength $hold_left] / 2 }] $::env(ECO_MEND_HOLD) \
-        [expr { [llength $setup_left] / 2 }] $::env(ECO_MEND_SETUP)]
+        [expr { [llength $setup_left] / 2 }] $::env(ECO_MEND_SETUP) $diodes_left]
 foreach {endpoint slack} $hold_left {
   puts [format "  hold %s %.3f ns" [get_full_name $endpoint] $slack]
 }
@@ -84,15 +87,15 @@ foreach {endpoint slack} $setup_left {
   puts [format "  setup %s %.3f ns" [get_full_name $endpoint] $slack]
 }
 
-set open_items [expr { [dict size $sram_over] + [llength $hold_left] / 2 + [llength $setup_left] / 2 }]
+set open_items [expr { [dict size $sram_over] + [llength $hold_left] / 2 + [llength $setup_left] / 2 + $diodes_left }]
 if { $open_items == 0 || $round >= $::env(ECO_MEND_ROUNDS) } {
   set done [open $::env(ECO_MEND_DONE) w]
   if { $open_items == 0 } {
     puts $done "mend check $round: nothing to mend"
   } else {
-    puts $done [format "mend check %d: still open after %d rounds: %d SRAM nets, %d hold endpoints, %d setup endpoints" \
+    puts $done [format "mend check %d: still open after %d rounds: %d SRAM nets, %d hold endpoints, %d setup endpoints, %d pins without a diode" \
                   $round $round [dict size $sram_over] [expr { [llength $hold_left] / 2 }] \
-                  [expr { [llength $setup_left] / 2 }]]
+                  [expr { [llength $setup_left] / 2 }] $diodes_left]
   }
   close $done
   exit
@@ -117,12 +120,14 @@ if { [llength $setup_left] > 0 } {
 }
 # The buffers change the timing, so hold is read again before the delay cells
 set delays [hold_delay_cells [hold_endpoints $::env(ECO_MEND_HOLD)]]
-puts "mend round $round: [dict size $sram_over] SRAM net buffers, $delays delay cells, [expr { [llength $setup_left] / 2 }] setup endpoints for resizing"
+set diodes [pin_diodes mend$round]
+puts "mend round $round: [dict size $sram_over] SRAM net buffers, $delays delay cells, [expr { [llength $setup_left] / 2 }] setup endpoints for resizing, $diodes diodes"
 
 report_worst_slack -max
 report_worst_slack -min
 
 route_changes $cells_before
+diode_report mend$round
 
 write_db  $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -17,6 +17,14 @@ if { ![grt::have_routes] } {
   set_global_routing_layer_adjustment Metal4 0.15
   set_global_routing_layer_adjustment Metal5 0.15
 
+  # Antenna diodes at the SRAM inputs and at the gates they drive
+  # (diodes.tcl), legalized before the first route
+  source $::env(FLOW_DIR)/diodes.tcl
+  pin_diodes grt
+  detailed_placement
+  check_placement -verbose
+  diode_report grt
+
   # SRAM hold before the general repair
   #
   # The stage's timing repair follows global routing with no hook between,
@@ -35,6 +43,16 @@ if { ![grt::have_routes] } {
   }
 
 } else {
+
+  # Diodes for SRAM pins that the stage's repairs moved to a new net (a
+  # delay cell at an SRAM input), legalized and routed as the stage does
+  # after its own repairs
+  source $::env(FLOW_DIR)/diodes.tcl
+  global_route -start_incremental
+  pin_diodes grt_repair
+  detailed_placement
+  global_route -end_incremental
+  diode_report grt_repair
 
   # Antenna repair
   #

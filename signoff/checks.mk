@@ -50,6 +50,7 @@ own-checks-layout: $(SIGNED_STAGE)
 	$(MAKE) --no-print-directory fourstate-sim || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory check-tm2 || status=1; \
+	$(MAKE) --no-print-directory check-antenna-gds || status=1; \
 	$(MAKE) --no-print-directory ci-floorplan-final || status=1; \
 	exit $$status
 

@@ -1,5 +1,5 @@
 # ==============================================================================
-# own_checks.mk    Clock tree and TopMetal2 spacing checks
+# own_checks.mk    Clock tree, TopMetal2 spacing and GDS antenna checks
 # ==============================================================================
 
 OWN_CHECK_DIR ?= build/owncheck
@@ -54,3 +54,27 @@ TM2_PYTHON ?= $(or $(PYTHON_EXE),python3)
 check-tm2:
 	@mkdir -p $(OWN_CHECK_DIR)
 	$(TM2_PYTHON) signoff/scripts/check_tm2_spacing.py $(TM2_GDS) $(OWN_CHECK_DIR)/tm2_spacing.txt
+
+# ------------------------------------------------------------------------------
+# Antenna ratios on the GDS
+# ------------------------------------------------------------------------------
+
+# The router's check_antennas knows an SRAM pin by its LEF figures alone.
+# This check reads the merged GDS, with the metal, gates and drivers inside
+# the macros, through a copy of the kit's antenna deck that counts a diode
+# or driver only from the metal that joins it (signoff/scripts/antenna_gds.py).
+# The copy is written in the build folder, and its three self-test layouts
+# run first; CI runs the self-test alone.
+ANTENNA_GDS     ?= $(SIGNED)/6_final.gds
+ANTENNA_DIR     ?= $(OWN_CHECK_DIR)/antenna
+ANTENNA_THREADS ?= 4
+
+.PHONY: check-antenna-gds check-antenna-selftest
+
+check-antenna-selftest:
+	@mkdir -p $(ANTENNA_DIR)
+	$(TM2_PYTHON) signoff/scripts/antenna_gds.py selftest $(ANTENNA_DIR)/antenna_strict.drc $(ANTENNA_DIR)/selftest
+
+check-antenna-gds: check-antenna-selftest
+	$(TM2_PYTHON) signoff/scripts/antenna_gds.py run $(ANTENNA_DIR)/antenna_strict.drc $(ANTENNA_GDS) \
+	  $(DESIGN) $(ANTENNA_DIR) $(ANTENNA_THREADS)
