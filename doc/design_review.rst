@@ -277,6 +277,26 @@ columns. The covers name the runs that measure them.
      - written constraints of the old and new file on run 011's layout are
        the same set, with the same slack; sign-off sdc, constrained and
        exceptions groups pass in runs 013, 016, 017, 018 and 021
+   * - CR-6
+     - The router's antenna check knows an SRAM pin by its LEF figures
+       alone. In the merged GDS, with the metal and gates inside the macro
+       and a driver counted only from the metal that joins it, the layout of
+       4f300e8 held u_lane_1.u_state_ram_x.u_macro/A_ADDR[6] (net net6576)
+       at a ratio of 259 on Metal4 against 200, while sign-off's antenna
+       group passed. An SRAM input's own wire takes up to 41% of the ratio,
+       and any new route moves such faults to other nets.
+     - major
+     - An sg13g2_antennanp beside every SRAM input and every cell input
+       that an SRAM output drives, placed before global routing and again
+       after each stage or ECO round that moves such a pin to a new net
+       (flow/diodes.tcl); the own check ``make check-antenna-gds`` runs the
+       kit's antenna deck in a copy that counts a diffusion only from the
+       metal that joins it.
+     - ``make check-antenna-gds``: run 022 (the first layout with the
+       diodes, 2,955 of them), no gate over the ratio on the final GDS. The
+       same run's routed base with every diode taken out (pin diodes and
+       the router's repair diodes) has 74 gates over it, 2 inside the SRAM
+       macros; with them, none
 
 4 Hand-off review
 =================

@@ -4,6 +4,7 @@ the metal that joins it.
     antenna_gds.py deck OUT_DECK
     antenna_gds.py selftest OUT_DECK WORK_DIR
     antenna_gds.py run OUT_DECK GDS TOPCELL WORK_DIR THREADS
+    antenna_gds.py strip GDS TOPCELL OUT_GDS
 
 deck writes the strict copy of the kit's antenna deck to OUT_DECK, in the
 build folder. The kit's deck marks a net as protected once any diffusion is
@@ -19,6 +20,9 @@ no diode, which must fail Ant.b_Metal1 (and, the ratio being cumulative,
 Ant.b on every layer above); the same with a diode joined through Metal1,
 which must pass; and the same with a diode joined only through Metal2,
 which must fail as the first, as the diode counts from Metal2 only.
+
+strip writes a copy of GDS without the antenna diode cells placed in its
+top cell, to show what the diodes carry.
 
 run checks GDS and lists every marker by rule, with its place and the SRAM
 macro it lies in, if any. A missing report, a rule missing from it or a
@@ -235,12 +239,29 @@ def check(deck, gds, topcell, work, threads):
     print("check_antenna_gds: pass: no antenna marker on %s (%d macros)" % (gds, len(boxes)))
 
 
+def strip(gds, topcell, out_gds):
+    import klayout.db as db
+
+    ly = db.Layout()
+    ly.read(gds)
+    top = ly.cell(topcell)
+    if top is None:
+        fail("no cell %s in %s" % (topcell, gds))
+    diodes = [inst for inst in top.each_inst() if inst.cell.name == "sg13g2_antennanp"]
+    for inst in diodes:
+        inst.delete()
+    ly.write(out_gds)
+    print("check_antenna_gds: %d diodes taken out of %s, written to %s" % (len(diodes), gds, out_gds))
+
+
 def main(argv):
     if len(argv) >= 2 and argv[0] == "deck":
         write_deck(argv[1])
     elif len(argv) >= 3 and argv[0] == "selftest":
         write_deck(argv[1])
         selftest(argv[1], argv[2])
+    elif len(argv) >= 4 and argv[0] == "strip":
+        strip(argv[1], argv[2], argv[3])
     elif len(argv) >= 6 and argv[0] == "run":
         write_deck(argv[1])
         check(argv[1], argv[2], argv[3], argv[4], int(argv[5]))

@@ -149,12 +149,13 @@ counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check, and the GDS antenna check's self-test |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one flow stage each, under build/flow |
 | `make model` | the two Murphi models (not in CI) |
 | `make switch-sim`, `make fourstate-sim` | the rate-switch and four-state simulations |
 | `make switch-sim-netlist` | the rate-switch simulation on the final netlist, with the delays of the routed layout at the slow and the fast corner (sign-off's SPEFs) |
 | `make check-clock-tree`, `make check-tm2` | own checks of insertion, skew and the worst slew of each clock tree per mode and corner (with sign-off's extraction), and of TopMetal2 spacing |
+| `make check-antenna-gds` | own check of antenna ratios on the merged GDS, with the metal and gates inside the SRAM macros, through a copy of the kit's antenna deck that counts a driver or diode only from the metal that joins it; its three self-test layouts run first (`make check-antenna-selftest`, also in CI) |
 | `make eco` | one ECO round on the routed database (flow/eco.tcl), as the variant eco, then up to three mend rounds (flow/eco_mend.tcl), each timed on an extraction of the routing before it: delay cells on hold endpoints under 0.03 ns, buffers on SRAM nets over the macro bars and on nets over their Liberty capacitance or slew limit, and resized cells on setup paths under 0.02 ns; it runs again only when its inputs change |
 | `make power POWER_MODE=mode_b` | power of the signed-off layout on the bench's workload in one rate mode (mode_a or mode_b): the final netlist simulated in Verilator, its activity, and OpenSTA at the typical corner on sign-off's extraction |
 | `make views` | GDS, LEF, Liberty (each mode at slow, typical, fast), netlist, SPEF (each extraction corner) and SDC of the signed-off layout under build/views |
