@@ -239,7 +239,9 @@ columns. The covers name the runs that measure them.
      - sign-off antenna group: run 013, 0 nets after two rounds; run 016,
        0 nets after three; run 017, 0 nets after three, and none after its
        mend round; run 021, 0 nets after two, and one round in its first
-       mend round
+       mend round; run 022, 0 nets after two, and two rounds in its first
+       mend round. The router's check does not see the macros' metal and
+       gates: CR-6
    * - CR-4
      - An SRAM input's hold time is about 1.0 ns at the slow corner. The
        general hold repair puts its delay cells on the first driver that the
@@ -294,9 +296,9 @@ columns. The covers name the runs that measure them.
        metal that joins it.
      - ``make check-antenna-gds``: run 022 (the first layout with the
        diodes, 2,955 of them), no gate over the ratio on the final GDS. The
-       same run's routed base with every diode taken out (pin diodes and
-       the router's repair diodes) has 74 gates over it, 2 inside the SRAM
-       macros; with them, none
+       routed base of a trial build equal to run 022's has none with its
+       diodes, and 74 gates over the ratio with every diode taken out (pin
+       diodes and the router's repair diodes), 2 inside the SRAM macros
 
 4 Hand-off review
 =================
@@ -321,7 +323,8 @@ them. Each case is kept below with the same columns.
      - One stand-alone SDC per mode, with the port budgets as numbers, the
        reference pin named in full, and the reason beside every exception.
      - ``make check-handoff-sdc``: worst setup and hold slack within 2.0 ps
-       of sign-off's in every mode and corner (run 011); within 3.3 ps (run 021)
+       of sign-off's in every mode and corner (run 011); within 3.3 ps (run 021);
+       within 4.1 ps (run 022)
    * - HO-2
      - The Liberty views were written for mode A only, so they had no clk_640
        arcs and no shift timing, and no beamformer arcs at all, because
@@ -333,7 +336,7 @@ them. Each case is kept below with the same columns.
        driver delay is taken off in a second session.
      - ``make check-views``: every port group within 2.2 ps of the flat
        layout in every mode at the slow and fast corners (run 011); within
-       3.5 ps (run 021)
+       3.5 ps (runs 021 and 022)
    * - HO-3
      - The rate switch was simulated on the RTL only, so a glitch that the
        clock path's cells make could not show.

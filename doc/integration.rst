@@ -12,11 +12,11 @@ clock and reset sources at the chip top.
 
 The block is flat, with one level (ishizuchi_ct). Its outline is
 2516.16 um by 1689.66 um, and it holds eight SRAM macros. Figures in this
-document come from run 021, the make signoff of commit 2f6e693, which is
-release 1.2 and signed off, unless a figure names another run. Release 1.1
-(commit 27f08c8, run 017, 2529.6 um by 1697.2 um) is also signed off. One
-own check is open in both, the rate switch on the routed netlist
-(section 4).
+document come from run 022, the make signoff of commit cfedd82, which is
+release 1.3 and signed off, unless a figure names another run. Releases 1.2
+(commit 2f6e693, run 021, the same outline) and 1.1 (commit 27f08c8, run
+017, 2529.6 um by 1697.2 um) are also signed off. One own check is open in
+all three, the rate switch on the routed netlist (section 4).
 
 2 Views
 =======
@@ -63,7 +63,7 @@ and how each is made.
        budgets written as numbers and the reason beside every exception; it
        is built after the sign-off run, whose parasitics it reads
 
-Each view has a check of its own. The table gives the results on run 021.
+Each view has a check of its own. The table gives the results on run 022.
 
 .. list-table::
    :header-rows: 1
@@ -71,17 +71,17 @@ Each view has a check of its own. The table gives the results on run 021.
 
    * - Check
      - Method
-     - Result (run 021)
+     - Result (run 022)
    * - ``make check-handoff-sdc``
      - each SDC read fresh with the layout, the corner's Liberty and
        sign-off's SPEF; worst setup and hold slack against sign-off's,
        per mode and corner, within 10 ps
-     - pass, 54 figures, largest difference 3.3 ps
+     - pass, 54 figures, largest difference 4.1 ps
    * - ``make check-views`` (timing)
      - each Liberty view in a small top with the same numeric port budgets,
        against the flat layout with SPEF, per port group, within 20 ps
      - pass in every mode at both corners, largest difference 3.5 ps
-       (shift slow, scan_out setup)
+       (scan_out setup)
    * - ``make check-views`` (LEF)
      - the LEF read back: the side of every pin and the keep-out on Metal1
        to Metal5
@@ -148,23 +148,23 @@ extraction.
      - Insertion fast (ns)
      - Skew fast (ns)
    * - core (core_clk, mode_a)
-     - 2.517
-     - 0.465
-     - 1.191
-     - 0.258
+     - 2.587
+     - 0.536
+     - 1.222
+     - 0.293
    * - core (core_clk, mode_b)
-     - 2.484
-     - 0.465
-     - 1.180
-     - 0.258
+     - 2.554
+     - 0.536
+     - 1.212
+     - 0.293
    * - link (link_clk)
-     - 1.162
-     - 0.089
-     - 0.499
-     - 0.058
+     - 1.139
+     - 0.085
+     - 0.487
+     - 0.051
 
 Insertion counts from the rate clock's port, and skew includes the SRAMs'
-clock pins (``make check-clock-tree``, run 021). Both trees are within the
+clock pins (``make check-clock-tree``, run 022). Both trees are within the
 specification's 2.7 ns and 0.6 ns. The Liberty views carry the insertion in
 their arcs, so the top balances its own registers against them.
 
@@ -178,7 +178,7 @@ new leg starts after it, so no high or low phase on core_clk is shorter than
 of rate_sel. The beamformer holds bf_valid low from the change until then,
 and resumes on the new clock. No reset is needed.
 
-The rate-switch simulation (``make switch-sim``, run 021) gives these
+The rate-switch simulation (``make switch-sim``, run 022) gives these
 figures on the RTL over 16 random phases.
 
 .. list-table::
@@ -299,7 +299,7 @@ block's sign-off. rate_sel, core_rst_n and link_rst_n are asynchronous.
 The supply pins VDD and VSS are horizontal TopMetal2 straps across the full
 width of the block. The static IR drop limit of 3% per rail is shared
 between the block and the chip grid, since their drops add. The table gives
-the block's share in run 021, with every strap fed at the block edge.
+the block's share in run 022, with every strap fed at the block edge.
 
 .. list-table::
    :header-rows: 1
@@ -310,11 +310,11 @@ the block's share in run 021, with every strap fed at the block edge.
      - Limit, block and grid
      - Left for the chip grid
    * - VDD
-     - 0.117%
+     - 0.097%
      - 3%
      - 2.9%
    * - VSS
-     - 0.082%
+     - 0.083%
      - 3%
      - 2.9%
 
@@ -333,7 +333,7 @@ on Metal1 to Metal5. TopMetal1 and TopMetal2 cross it.
 Scan uses 8 chains from scan_in[7:0] to scan_out[7:0], enabled by scan_en
 with test_mode high. In test_mode both clock trees take scan_clk, and each
 domain's reset comes straight from its port, so the resets must stay
-inactive during shift. The table gives the chains (run 021, ``make scan-sim``).
+inactive during shift. The table gives the chains (run 022, ``make scan-sim``).
 
 .. list-table::
    :header-rows: 1

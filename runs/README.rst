@@ -288,3 +288,13 @@ corner. A dash means that the stage was not reached.
      - 0
      - 0 (router), 0 antenna nets, deck clean
      - 9.999e+05 (sign-off figure)
+   * - 022
+     - cfedd82 (antenna diodes at SRAM pins and SRAM-driven gates), release 1.3
+     - make signoff from an empty build folder; release run: SIGNOFF PASS
+       (30 groups); GDS antenna check: no gate over the ratio
+     - +0.024 (sign-off)
+     - 0
+     - +0.031 fast (sign-off)
+     - 0
+     - 0 (router), 0 antenna nets, deck clean
+     - 1.0161e+06 (sign-off figure)

@@ -11,14 +11,45 @@ cells and eight SRAM macros, clocked at 106.67 MHz (mode_a) or 85.33 MHz
 (mode_b) through a glitch-free clock mux, with scan shift at 25 MHz.
 Registers that hold on most cycles run on gated clocks.
 
-![floorplan of run 021's layout: SRAM macros, the monitor keep-out and the cells shaded by unit](runs/floorplan.png)
+![floorplan of run 022's layout: SRAM macros, the monitor keep-out and the cells shaded by unit](runs/floorplan.png)
 
 The floorplan picture (runs/floorplan.png, `make floorplan-picture`) shows
-run 021's layout, release 1.2's. Synthesis keeps unit names only on
+run 022's layout, release 1.3's. Synthesis keeps unit names only on
 registers and macros, so each unnamed logic cell is shaded with the unit of
 its nearest named neighbours through signal nets. runs/layout.png is the
 all-layer picture. runs/018_floorplan.png and runs/018_layout.png show run
 018's layout, the first with the clock gates.
+
+## Release 1.3
+
+**Release 1.3 is commit cfedd82. It is signed off, with one own check
+open.** `signoff run signoff/ishizuchi_ct.toml -D variant=eco --release` on
+that commit's `make signoff` (run 022: `make signoff NUM_CORES=8` from a
+clean clone with an empty build folder and nothing changed while it ran;
+the release run used the same build from a second clone of the commit)
+ends with `SIGNOFF PASS ishizuchi_ct: 30 passed; not applicable: frozen,
+rebuilt, levels, faults`. The figures below come from run 022 unless a row
+names another run.
+
+- Every SRAM input (2,376) and every cell input that an SRAM output drives
+  (384) has an antenna diode of its own beside it (flow/diodes.tcl), placed
+  before global routing and again wherever a later repair moves such a pin
+  to a new net: 2,955 diodes in the final layout, beside 220 from the
+  router's antenna repair. The router's antenna check and sign-off's
+  antenna group know an SRAM pin only by its LEF figures, so neither sees
+  the metal and gates inside the macro, nor a driver that only a higher
+  metal joins (the design review, CR-6).
+- The own check `make check-antenna-gds` reads the merged GDS, with the
+  metal and gates inside the macros, through a copy of the kit's antenna
+  deck that counts a driver or diode only from the metal that joins it. It
+  finds no gate over the ratio on run 022's layout; with every diode cell
+  taken out of the routed base (of a trial build equal to run 022's) it
+  flags 74 gates (the verification record, section 4).
+- Setup is +0.024 ns in mode_a at the slow corner (release 1.2: +0.042 ns),
+  on u_corner_turn.u_bank_1 A_DOUT[20] to read_register[84], a bank output
+  path whose register input now carries a diode.
+- Open, as in release 1.2: the rate switch on the routed netlist (own
+  check, signoff/pending).
 
 ## Release 1.2
 
@@ -28,8 +59,8 @@ that commit's `make signoff` (run 021: `make signoff NUM_CORES=8` from a
 clean clone with an empty build folder and nothing changed while it ran;
 the release run used the same build from a second clone of the commit)
 ends with `SIGNOFF PASS ishizuchi_ct: 30 passed; not applicable: frozen,
-rebuilt, levels, faults`. The figures below come from run 021 unless a row
-names another run.
+rebuilt, levels, faults`. Its figures are in the run 021 record; the
+table below gives release 1.3's.
 
 - Power recovery: clock gates on the registers that hold on most cycles
   (the configuration shadows, both processing sets, the frame sample count
@@ -99,9 +130,12 @@ lengthen the high phase by 0.077 ns and 0.053 ns at the slow corner
 (measured on run 013's layout, whose root path is the same). The table gives
 each target against the measured result and the run that gave it.
 runs/signoff.csv holds the figures that make signoff's own sign-off run of
-run 021 wrote with `--record` (`SIGNOFF PASS ishizuchi_ct: 29 passed`, the
-862-rule DRC deck clean). Its release run had compared its figures with
-those of the run 019 mend trial and passed its record group.
+run 022 wrote with `--record` (`SIGNOFF PASS ishizuchi_ct: 29 passed`, the
+862-rule DRC deck clean). Release 1.3's release run compared its figures
+with those of run 021, which cfedd82 holds, and passed its record group
+(cell area +1.6%, wire length +0.7%). A second release run on the same
+build, from a clone of 66b1eba, which holds run 022's figures, also ends
+with `SIGNOFF PASS ishizuchi_ct: 30 passed`.
 
 **RTL freeze** is declared at commit 1b88eec, and the outline is frozen with
 it. Later RTL changes need a reason from a report, a review finding or a
@@ -109,30 +143,31 @@ failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Power (workload, typical corner, mode_a) | at most 72.0 mW | 67.53 mW (release 1.1: 84.64 mW, -20.2%) | run 021 (2f6e693), sign-off |
+| Power (workload, typical corner, mode_a) | at most 72.0 mW | 67.51 mW (release 1.1: 84.64 mW, -20.2%) | run 022 (cfedd82), sign-off |
 | Power in mode_b (own measurement, the same workload with rate_sel held at 1) | none | 54.19 mW (release 1.1: 67.89 mW); the method reads 67.24 mW in mode_a against sign-off's 67.53 mW; it leaves out glitches (no cell delays in the simulation) and the rate switch | run 021 (2f6e693), `make power` |
-| Sustained input rate (`sustained_beats_per_kcycle`) | at least 833 | 833.3 | run 021 (2f6e693), sign-off bench, run test=workload |
-| Bench, coverage, mutants | 12 runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass; lines 100%, branches 99.4%; mutants 28 of 30 and 19 of 20 | run 021 (2f6e693), sign-off; doc/verification.rst |
-| Rate switch on the RTL: shortest core_clk phase | at least 4.6875 ns | 4.6875 ns (19 passed, 0 failed) | run 021 (2f6e693), `make switch-sim`, 16 seeds |
-| Rate switch on the RTL: switch time | at most 8 clk_640 cycles (93.75 ns) | 84.04 ns | run 021 (2f6e693), `make switch-sim`, 16 seeds |
-| Rate switch on the routed netlist: shortest core_clk phase | at least 4.6875 ns | 4.5896 ns slow, 4.6476 ns fast at the tree root (4.5752 and 4.6353 ns at a register clock pin), every clk_800 low phase, from the clock path's unequal rise and fall delays; miss, pending | run 021 (2f6e693), `make switch-sim-netlist` |
-| Rate switch on the routed netlist: switch time, packets | at most 93.75 ns; correct | 83.85 ns slow, 82.61 ns fast; correct at both corners (7 of 7 packets in every seed) | run 021 (2f6e693), `make switch-sim-netlist` |
-| Cells at synthesis | plan corrected to about 54,000 | 49,990 logic cells (release 1.1: 54,012; the gated registers lost their load muxes) | run 021 (2f6e693), sign-off size |
-| Outline (die area) | at most 4,300,000 um2 | 4,251,455 um2, 2516.16 um by 1689.66 um (release 1.1: 4,293,288 um2); the core is sized from the synthesized area | run 021 (2f6e693), sign-off goals |
-| Starting utilization | 53% | 52.9% at the floorplan, 58.6% on the final layout | run 021 (2f6e693), `make ci-floorplan-final` in make signoff |
-| Setup slack, routed, slow corner | at least 0 | mode_a +0.042 ns (bank_1 A_DOUT[21] to read_register[85]), mode_b +0.773 ns, shift +8.204 ns | run 021 (2f6e693), sign-off |
-| Hold slack, routed | at least 0 | +0.035 ns fast, +0.114 ns typical, +0.043 ns slow, all modes | run 021 (2f6e693), sign-off |
-| Clock items (tree, port skew, clock pin slew at typical) | tree built; port skew at most 0.5 ns; slew at most 150 ps | pass: core_clk port skew 0.182 ns, link_clk 0.031 ns, scan_clk 0.668 ns (at most 1.2); slew 121.2 ps, 0 of 6821 pins over | run 021 (2f6e693), sign-off |
-| Electrical (slew, capacitance, fanout, port buffers) | Liberty's limits, fanout 8, a buffer at each switching port | pass: worst SRAM input slew 0.3746 ns of 0.595, worst SRAM output load 46.66 fF of 64 | run 021 (2f6e693), sign-off |
-| Core tree insertion, skew, slow | at most 2.7 ns, 0.6 ns | pass: 2.517 ns, 0.465 ns (mode_a); 2.484 ns, 0.465 ns (mode_b); 2.288 ns, 0.465 ns (shift) | run 021 (2f6e693), `make check-clock-tree` (sign-off's extraction) |
-| Core tree insertion, skew, fast | at most 2.7 ns, 0.6 ns | pass: 1.191 ns, 0.258 ns (mode_a); 1.180 ns, 0.258 ns (mode_b); 1.092 ns, 0.258 ns (shift) | run 021 (2f6e693), `make check-clock-tree` |
-| Link tree insertion, skew, slow | at most 2.7 ns, 0.6 ns | pass: 1.162 ns, 0.089 ns (mode_a, mode_b); 1.414 ns, 0.089 ns (shift) | run 021 (2f6e693), `make check-clock-tree` |
-| Static IR drop | at most 3% per rail | 0.117% VDD, 0.082% VSS | run 021 (2f6e693), sign-off |
-| Router violations, LVS | none | 0, clean | run 021 (2f6e693), sign-off |
-| Antenna | none | 0 nets | run 021 (2f6e693), sign-off |
-| DRC (kit deck, no waiver) | clean | clean, 862 rules in make signoff's run, 590 in the release run (density not checked by either) | run 021 (2f6e693), sign-off |
-| Hand-off SDC against sign-off | within 10 ps | within 3.3 ps, every mode and corner (54 figures) | run 021 (2f6e693), `make check-handoff-sdc` |
-| Liberty views against the flat layout | within 20 ps | within 3.5 ps, every mode, slow and fast; LEF pin sides and keep-out pass | run 021 (2f6e693), `make check-views` |
+| Sustained input rate (`sustained_beats_per_kcycle`) | at least 833 | 833.3 | run 022 (cfedd82), sign-off bench, run test=workload |
+| Bench, coverage, mutants | 12 runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass; lines 100%, branches 99.4%; mutants 28 of 30 and 19 of 20 | run 022 (cfedd82), sign-off; doc/verification.rst |
+| Rate switch on the RTL: shortest core_clk phase | at least 4.6875 ns | 4.6875 ns (19 passed, 0 failed) | run 022 (cfedd82), `make switch-sim`, 16 seeds |
+| Rate switch on the RTL: switch time | at most 8 clk_640 cycles (93.75 ns) | 84.04 ns | run 022 (cfedd82), `make switch-sim`, 16 seeds |
+| Rate switch on the routed netlist: shortest core_clk phase | at least 4.6875 ns | 4.5896 ns slow, 4.6475 ns fast at the tree root (4.6157 and 4.6357 ns at a register clock pin), every clk_800 low phase, from the clock path's unequal rise and fall delays; miss, pending | run 022 (cfedd82), `make switch-sim-netlist` |
+| Rate switch on the routed netlist: switch time, packets | at most 93.75 ns; correct | 83.85 ns slow, 82.61 ns fast; correct at both corners (7 of 7 packets in every seed) | run 022 (cfedd82), `make switch-sim-netlist` |
+| Cells at synthesis | plan corrected to about 54,000 | 49,990 logic cells (release 1.1: 54,012; the gated registers lost their load muxes) | run 022 (cfedd82), sign-off size |
+| Outline (die area) | at most 4,300,000 um2 | 4,251,455 um2, 2516.16 um by 1689.66 um (release 1.1: 4,293,288 um2); the core is sized from the synthesized area | run 022 (cfedd82), sign-off goals |
+| Starting utilization | 53% | 52.9% at the floorplan, 58.6% on the final layout | run 022 (cfedd82), `make ci-floorplan-final` in make signoff |
+| Setup slack, routed, slow corner | at least 0 | mode_a +0.024 ns (bank_1 A_DOUT[20] to read_register[84]), mode_b +0.887 ns, shift +8.204 ns | run 022 (cfedd82), sign-off |
+| Hold slack, routed | at least 0 | +0.031 ns fast, +0.113 ns typical, +0.033 ns slow, all modes | run 022 (cfedd82), sign-off |
+| Clock items (tree, port skew, clock pin slew at typical) | tree built; port skew at most 0.5 ns; slew at most 150 ps | pass: core_clk port skew 0.220 ns, link_clk 0.034 ns, scan_clk 0.704 ns (at most 1.2); slew 102.5 ps, 0 of 6821 pins over | run 022 (cfedd82), sign-off |
+| Electrical (slew, capacitance, fanout, port buffers) | Liberty's limits, fanout 8, a buffer at each switching port | pass: worst SRAM input slew 0.4374 ns of 0.595, worst SRAM output load 47.97 fF of 64 | run 022 (cfedd82), sign-off |
+| Core tree insertion, skew, slow | at most 2.7 ns, 0.6 ns | pass: 2.587 ns, 0.536 ns (mode_a); 2.554 ns, 0.536 ns (mode_b); 2.359 ns, 0.536 ns (shift) | run 022 (cfedd82), `make check-clock-tree` (sign-off's extraction) |
+| Core tree insertion, skew, fast | at most 2.7 ns, 0.6 ns | pass: 1.222 ns, 0.293 ns (mode_a); 1.212 ns, 0.293 ns (mode_b); 1.124 ns, 0.293 ns (shift) | run 022 (cfedd82), `make check-clock-tree` |
+| Link tree insertion, skew, slow | at most 2.7 ns, 0.6 ns | pass: 1.139 ns, 0.085 ns (mode_a, mode_b); 1.391 ns, 0.085 ns (shift) | run 022 (cfedd82), `make check-clock-tree` |
+| Static IR drop | at most 3% per rail | 0.097% VDD, 0.083% VSS | run 022 (cfedd82), sign-off |
+| Router violations, LVS | none | 0, clean | run 022 (cfedd82), sign-off |
+| Antenna (router's check on the routed wires) | none | 0 nets | run 022 (cfedd82), sign-off |
+| Antenna on the merged GDS, macros metal and gates inside, a driver or diode counted from the metal that joins it | none over the kit's ratio of 200 | none over it (every diode cell taken out of the routed base: 74 gates over it) | run 022 (cfedd82), `make check-antenna-gds` in make signoff |
+| DRC (kit deck, no waiver) | clean | clean, 862 rules in make signoff's run, 590 in the release run (density not checked by either) | run 022 (cfedd82), sign-off |
+| Hand-off SDC against sign-off | within 10 ps | within 4.1 ps, every mode and corner (54 figures) | run 022 (cfedd82), `make check-handoff-sdc` |
+| Liberty views against the flat layout | within 20 ps | within 3.5 ps, every mode, slow and fast; LEF pin sides and keep-out pass | run 022 (cfedd82), `make check-views` |
 
 The block is flat, so there is no hierarchy to time flat.
 
