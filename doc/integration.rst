@@ -319,7 +319,7 @@ the block's share in run 022, with every strap fed at the block edge.
      - 2.9%
 
 Power at the typical corner with the bench's sustained workload is
-67.53 mW in mode_a (sign-off, run 021; release 1.1: 84.64 mW), and 54.19 mW
+67.51 mW in mode_a (sign-off, run 022; release 1.1: 84.64 mW), and 54.17 mW
 in mode_b by the project's own measurement (``make power``, the same
 workload with rate_sel held at 1, on sign-off's typical extraction).
 

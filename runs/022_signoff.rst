@@ -178,6 +178,12 @@ and 1.2:
 make signoff therefore ends with an error from own-checks-parasitics, on
 switch-sim-netlist alone.
 
+After make signoff, ``make power`` ran on the same build from its clone
+(POWER_OUT outside it): 54.17 mW in mode_b and 67.21 mW in mode_a, against
+sign-off's 67.51 mW in mode_a (run 021: 54.19 and 67.24 mW). Ahead of it,
+the flow's make merged the base GDS again by file dates; the base and ECO
+databases and the ECO GDS kept their SHA-1.
+
 6 Verdict and what is open
 ==========================
 

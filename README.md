@@ -144,7 +144,7 @@ failing test.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Power (workload, typical corner, mode_a) | at most 72.0 mW | 67.51 mW (release 1.1: 84.64 mW, -20.2%) | run 022 (cfedd82), sign-off |
-| Power in mode_b (own measurement, the same workload with rate_sel held at 1) | none | 54.19 mW (release 1.1: 67.89 mW); the method reads 67.24 mW in mode_a against sign-off's 67.53 mW; it leaves out glitches (no cell delays in the simulation) and the rate switch | run 021 (2f6e693), `make power` |
+| Power in mode_b (own measurement, the same workload with rate_sel held at 1) | none | 54.17 mW (release 1.1: 67.89 mW); the method reads 67.21 mW in mode_a against sign-off's 67.51 mW; it leaves out glitches (no cell delays in the simulation) and the rate switch | run 022 (cfedd82), `make power` |
 | Sustained input rate (`sustained_beats_per_kcycle`) | at least 833 | 833.3 | run 022 (cfedd82), sign-off bench, run test=workload |
 | Bench, coverage, mutants | 12 runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass; lines 100%, branches 99.4%; mutants 28 of 30 and 19 of 20 | run 022 (cfedd82), sign-off; doc/verification.rst |
 | Rate switch on the RTL: shortest core_clk phase | at least 4.6875 ns | 4.6875 ns (19 passed, 0 failed) | run 022 (cfedd82), `make switch-sim`, 16 seeds |
@@ -213,7 +213,7 @@ committed files.
 | model/ | the bit-exact Python reference model, the case generator and the Murphi models |
 | tests/ | model tests, generated bench cases, the rate-switch and four-state simulations |
 | constraints/ | SDC for mode_a, mode_b, shift and the flow |
-| flow/ | ORFS configuration and the Tcl library: setup, floorplan, pins, grid, scan, clock, ECO |
+| flow/ | ORFS configuration and the Tcl library: setup, floorplan, pins, grid, scan, clock, antenna diodes, ECO |
 | flow/experiments/ | scripts of experiments that the flow does not call, each with the hooks to try it |
 | signoff/ | sign-off configuration, locked limits, pending items and own checks |
 | doc/ | block specification, interface specification, design review, integration notes |
