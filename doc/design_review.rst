@@ -282,11 +282,13 @@ columns. The covers name the runs that measure them.
    * - CR-6
      - The router's antenna check knows an SRAM pin by its LEF figures
        alone. In the merged GDS, with the metal and gates inside the macro
-       and a driver counted only from the metal that joins it, the layout of
-       4f300e8 held u_lane_1.u_state_ram_x.u_macro/A_ADDR[6] (net net6576)
-       at a ratio of 259 on Metal4 against 200, while sign-off's antenna
-       group passed. An SRAM input's own wire takes up to 41% of the ratio,
-       and any new route moves such faults to other nets.
+       and a driver counted only from the metal that joins it, a
+       measurement of 4f300e8's final GDS (not repeated here, as that
+       layout was not rebuilt) gave u_lane_1.u_state_ram_x.u_macro/A_ADDR[6]
+       (net net6576) a ratio of 259 on Metal4 against 200, while sign-off's
+       antenna group passed. An SRAM input's own wire inside the macro
+       counts towards the ratio, and any new route moves such faults to
+       other nets.
      - major
      - An sg13g2_antennanp beside every SRAM input and every cell input
        that an SRAM output drives, placed before global routing and again

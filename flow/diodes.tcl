@@ -4,9 +4,10 @@
 
 # The router's antenna check (check_antennas) knows an SRAM pin only by its
 # LEF figures, and reads no metal, gate or driver inside the macro. In the
-# merged GDS, an SRAM input's own wire already takes up to 41% of the kit's
-# ratio of 200, and the gate that an SRAM output drives is joined to its
-# driver only where the route reaches the macro's pin. A diode counts only
+# merged GDS, an SRAM input's own wire inside the macro already counts
+# towards the kit's ratio of 200, and the gate that an SRAM output drives is
+# joined to its driver only where the route reaches the macro's pin. A
+# diode counts only
 # from the metal that joins it, so each such gate gets a diode of its own
 # beside it, whatever its route: every SRAM input pin, and every cell input
 # on a net that an SRAM output drives. The diode goes just outside the

@@ -17,8 +17,9 @@ Every stage ran anew from synthesis.
 1 Change and trial
 ==================
 
-The merged GDS of 4f300e8 (release 1.2's design) held
-u_lane_1.u_state_ram_x.u_macro/A_ADDR[6] (net net6576) at a cumulative
+A measurement of the merged GDS of 4f300e8 (release 1.2's design; that
+layout was not rebuilt here, so the figure was not repeated) gave
+u_lane_1.u_state_ram_x.u_macro/A_ADDR[6] (net net6576) a cumulative
 antenna ratio of 259 on Metal4 against 200, counting the metal and gates
 inside the macro and a driver only from the metal that joins it. The
 router's check_antennas, and sign-off's antenna group with it, read an
